@@ -125,6 +125,8 @@ port               dir   width   meaning
 
 Chains 0 to 3 hold clk_core flops, 4 and 5 clk_phy, 6 clk_fab and 7 clk_ring.
 In RTL the chain outputs are tied low. The chains are stitched after placement.
+In functional mode ``scan_out`` is undefined, because in the stitched netlist
+each bit follows the last flop of its chain.
 
 Access categories
 -----------------

@@ -60,7 +60,9 @@ Bench models
   TID's byte count and reposts, from ring index 0, every posted MPDU without a
   report.
 * Ring master, node 5. It sends requests and packets for other nodes, and checks
-  that the output carries the responses and passing packets in arrival order.
+  that the output carries the responses and passing packets in arrival order. It
+  refuses the header flit of every packet on ``ring_out_`` once, so that each
+  packet leaves a held word for the check below.
 
 Checks
 ------
@@ -101,6 +103,16 @@ Across PSDUs and statuses:
   cycle after its release. Outputs are sampled before each edge, so the bench
   checks this from the fourth edge of a reset, or from the first edge after the
   release when the reset lasted three cycles or more, up to the third edge after it.
+* A valid, once raised, stays high with its data unchanged until the transfer
+  (Ports, in the interface note). The bench checks this on each link's ``_tx_`` and
+  ``_txvec_``, on ``hq_sts_``, ``ring_out_`` and the AXI read address channel. After
+  a cycle with valid high and ready low, valid must still be high and every
+  payload bit the same (``_data``, ``_first``, ``_last``, ``_bytes`` and
+  ``_abort`` of ``_tx_``, and ``axi_araddr``, ``axi_arlen``, ``axi_arsize``,
+  ``axi_arburst`` and ``axi_arid``). A source may drop a word that was not taken
+  when its own domain is reset (Resets, in the interface note). A word that meets
+  a reset of the port's own domain is therefore exempt until valid has been low
+  outside that reset. A reset of any other domain exempts nothing.
 
 Resets in the bench
 -------------------
@@ -124,7 +136,8 @@ Runs
 ----
 
 The plusarg ``+test=NAME`` picks the case. ``+trace`` prints every status, update,
-reset and PSDU, with the first 96 bytes of each PSDU.
+reset and PSDU, with the first 96 bytes of each PSDU. Every run ends with a line
+that counts, per port, the cycles in which a held word was checked.
 
 ================ ====================================================================
 run              what it covers
@@ -201,6 +214,62 @@ between, a trigger for the old AID on a link whose ``CONTROL`` bit is back to 0 
 not answered. Once ``CONTROL`` is written, the next response must use AID 0 and the
 reset MAC address, BSSID and ``LINK_POWER``.
 
+Held words in the runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+A held word can only be seen where the bench holds a ``_ready`` low, so the check
+is exercised in these runs:
+
+================ ================ ===============================================
+port             checked cycles   runs
+================ ================ ===============================================
+``phy0_tx_``     3,459            ``long``, ``shared``, ``selection``
+``phy1_tx_``     1,195            ``shared``, ``selection``
+``phy2_tx_``     1,897            ``long``, ``shared``, ``selection``
+``phy0_txvec_``  3,785            ``long``, ``selection``
+``phy1_txvec_``  3,481            ``selection``
+``phy2_txvec_``  4,054            ``long``, ``selection``
+``hq_sts_``      11,392           ``shared``, ``reset_core``, ``reset_fab``,
+                                  ``selection``
+``ring_out_``    492              all twelve
+``axi_ar*``      354              ``reset_core``, ``reset_fab``, ``selection``
+================ ================ ===============================================
+
+Self-test of the held-word check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check is shown to fail by a fault in the bench, not in the block. With
+``+stability_fault=PORT`` (``phy0_tx`` to ``phy2_tx``, ``phy0_txvec`` to
+``phy2_txvec``, ``hq_sts``, ``ring_out`` or ``axi_ar``) the monitor of that port
+sees bit 0 of its first held word outside a reset inverted in the next cycle.
+Adding ``+stability_drop`` makes it see valid low instead. Only the monitor's copy
+changes, so every other check sees the real ports. A name that is no port fails
+at once, and a fault that never meets a held word fails at the end of the run, so
+the self-test cannot pass by doing nothing. No sign-off run sets these plusargs.
+
+We ran both faults on every port, in ``selection`` and for ``ring_out`` in
+``workload``. All 18 runs ended with BENCH FAIL and ``$error`` at the corrupted
+word and nowhere else:
+
+============== ============= ============ =======================================
+port           run           fails at     held word
+============== ============= ============ =======================================
+``phy0_tx``    selection     32,652.6 ns  ``000000014e7a0118``
+``phy1_tx``    selection     36,272.5 ns  ``000000000b6c0188``
+``phy2_tx``    selection     41,308.5 ns  ``000000002233440a``
+``phy0_txvec`` selection     32,399.4 ns  ``000000010000057a``
+``phy1_txvec`` selection     35,988.1 ns  ``000000010000057a``
+``phy2_txvec`` selection     41,074.1 ns  ``000000010000057a``
+``hq_sts``     selection     32,744.5 ns  ``10009100a0000000``
+``ring_out``   workload      605.0 ns     ``0000000000004510``
+``axi_ar``     selection     30,743.1 ns  ``00000c0100000000``
+============== ============= ============ =======================================
+
+The reset exemption was checked the same way, with a bench built without it.
+``long``, ``reset_phy`` and ``pulses`` then fail on a ``_tx_`` word dropped in a
+clk_phy reset, and ``reset_fab`` on an ``axi_ar*`` request dropped in a clk_fab
+reset, which the interface note allows. The other runs pass.
+
 Figures
 -------
 
@@ -219,6 +288,12 @@ line                            meaning
 What is not checked
 -------------------
 
+* ``_tx_`` and ``_txvec_`` words are held only in the ``long``, ``shared`` and
+  ``selection`` runs, because the other runs keep the PHY ready. No run holds a
+  ``_tx_`` or ``_txvec_`` word across a reset of clk_core or clk_fab, where the
+  check allows no drop. ``reset_core`` holds a ``RESTART`` on ``hq_sts_`` across
+  rst_fab_n.
+
 * The 8-cycle rule from grant to first word in the transmit FIFO is internal, and
   is left to an assertion in the lane.
 * Where several lanes share an AC, the bench cannot see the claim order, so ring
@@ -231,8 +306,10 @@ What is not checked
 * Of two resets of clk_core or clk_fab that meet, only rst_fab_n during the
   ``RESTART`` of rst_core_n is applied. Descriptor reads between a reset and its
   ``RESTART`` are not checked.
-* Scan inputs are held at 0 (``scan_out`` must stay 0) and ``axi_rresp`` is
-  always 0.
+* ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0, and ``scan_out`` is
+  left open because the interface note gives it no value in functional mode. The
+  chains are checked by the scan shift simulation of the placed netlist.
+* ``axi_rresp`` is always 0.
 * ``RING_SIZE`` values outside 4 to 12 are not exercised, and only AC_BK of the
   formats run wraps its ring (16 entries).
 
@@ -242,14 +319,42 @@ Mutants that no run can catch
 Some mutants change no output under any stimulus the interface allows, although
 the proof did not finish in its time limit:
 
-* The hold value of ``raised_q`` in ``lane_power``. The power pipeline runs for the
-  whole planning step, which lasts far longer than the four cycles the pipeline
-  needs, so the held value is replaced before the TXVECTOR takes it.
-* The write count of the TXVECTOR FIFO in ``async_fifo``. The lane writes its four
-  words in four cycles into a FIFO four deep, and the read count returns through
-  two flops, so no read is seen while a write is still to come.
-* An AC rank of the preferred AC in ``ac_select`` for the comparison of AC_BK,
-  AC_VI or AC_VO. Only the comparison for AC_BE changes its result when the rank of
-  AC_VI drops to that of AC_BE, and the ``selection`` run covers that one.
+* Bit 4 of ``raised_q`` inverted in its hold path in ``lane_power``. The bit flips
+  only while the lane is not planning. A planning step lasts more than 100 cycles
+  and runs the four-stage power pipeline in every one of them, so ``tx_power`` and
+  ``headroom`` are computed again from the trigger's fields before the step ends.
+  They hold from then on until the TXVECTOR takes them.
+* Bit 1 of the write count inverted in the level that gives ``wready`` of the
+  TXVECTOR FIFO in ``async_fifo``. The lane writes the four words of a TXVECTOR in
+  four consecutive cycles into the empty FIFO, which is four deep, starting at a
+  count that is a multiple of four. A response ends only after the PHY has taken
+  its TXVECTOR, and every reset of either side clears both counts. A read returns
+  to the write side through two flops on each side, so the level at the four
+  writes is 0, 1, 2 and 3, and the inverted bit makes it 2, 3, 0 and 1. The FIFO
+  never looks full, and its level outputs are not used.
+* Bit 0 of the preferred AC's rank cleared in the comparison with AC_VI (rank 3)
+  in ``ac_select``. Clearing bit 0 never moves a value across the step between 3
+  and 4, so ``3 >= rank`` keeps its result for every rank.
 * ``restart_q`` in the wake term of ``prefetch_core``. It keeps a clock running and
   changes nothing else.
+
+Two more keep the ``g_stage`` region clocked: ``wake_stage`` stuck at 1 in
+``tbr_top``, which also holds the region's enable high, and the test enable of
+``g_stage`` inverted in ``clock_gate``. Every run passes with either of them.
+
+* While the region's wake term is low, no register of ``desc_read`` or
+  ``stage_xbar`` changes when it is clocked. Each update needs a request, a refill,
+  a head that waits for its payload, a moved cache write pointer or data in
+  flight, and each of these raises the wake term.
+* In the first cycle of a wake the gate is still closed. Every accept of the
+  region is ANDed with its enable, so with the enable held high a request is only
+  taken one cycle sooner. With the gate open and the enable low, only the copies
+  of the cache write pointers move a cycle sooner. The bank reads are not gated by
+  the enable, but a lane reads only while it builds, and a building lane keeps the
+  region awake.
+
+Both mutants therefore move some internal handshakes, and with them some AXI reads
+and PSDU words, by a cycle, which the interface leaves free. The clock plan's rule
+that a region's gate closes while the region is idle can be seen only inside the
+block. The sign-off does not allow the bench to reach inside the design, so both
+mutants stay in the pending list.

@@ -116,7 +116,6 @@ module tbr_tb;
   logic ring_out_valid;
   logic ring_out_ready = 1'b0;
   logic [15:0] ring_out_data;
-  logic [7:0] scan_out;
 
   initial begin
     for (int l = 0; l < 3; l++) begin
@@ -216,7 +215,7 @@ module tbr_tb;
     .scan_en(1'b0),
     .scan_mode(1'b0),
     .scan_in(8'h00),
-    .scan_out(scan_out)
+    .scan_out()
   );
 
   // CASE FILES
@@ -1261,8 +1260,13 @@ module tbr_tb;
     end
   end
 
+  // Every header flit is refused once, so that each packet has a held word.
+  bit header_stall = 1'b0;
+  bit header_stalled = 1'b0;
+
   always @(negedge clk_ring) begin
     if (ring_down) begin
+      header_stalled = 1'b0;
       ring_in_valid <= 1'b0;
       ring_out_ready <= 1'b0;
     end else begin
@@ -1273,7 +1277,9 @@ module tbr_tb;
       end
       ring_in_valid <= ring_head != ring_tail;
       ring_in_data <= ring_queue[ring_head % 768];
-      ring_out_ready <= ring_grace == 0 && (phy_mode == 0 || ($urandom % 10) < 8);
+      header_stall = ring_out_valid && ring_flit_count == 0 && !header_stalled;
+      header_stalled = header_stall || (header_stalled && ring_flit_count == 0);
+      ring_out_ready <= ring_grace == 0 && !header_stall && (phy_mode == 0 || ($urandom % 10) < 8);
       if (ring_grace > 0) ring_grace--;
     end
   end
@@ -1305,7 +1311,6 @@ module tbr_tb;
   endfunction
 
   always @(posedge clk_core) begin
-    if (!core_down && scan_out != 0) fail("scan_out is not 0 in functional mode");
     if (port_closed(rst_core_n, core_reset_cycles, core_released) && (hq_upd_ready || hq_sts_valid))
       fail("hq_ port active in or just after a clk_core reset");
   end
@@ -1325,6 +1330,86 @@ module tbr_tb;
     if (port_closed(rst_ring_n, ring_reset_cycles, ring_released) && (ring_in_ready || ring_out_valid))
       fail("ring port active in or just after a clk_ring reset");
   end
+
+  // HELD WORDS
+  // Each output port's valid and payload bits are watched as one word, which must stay
+  // offered and unchanged from a cycle with valid high and ready low until the transfer.
+  // A source may drop a word when its own domain is reset, so a word that met such a
+  // reset is exempt until valid has been low out of reset.
+  localparam int HELD_PORTS = 9;
+  localparam string HELD_NAMES [HELD_PORTS] = '{
+    "phy0_tx", "phy1_tx", "phy2_tx", "phy0_txvec", "phy1_txvec", "phy2_txvec",
+    "hq_sts", "ring_out", "axi_ar"
+  };
+
+  bit held [HELD_PORTS];
+  bit held_reset [HELD_PORTS];
+  logic [63:0] held_word [HELD_PORTS];
+  longint held_cycles [HELD_PORTS];
+
+  // self-test: corrupt the monitor's copy of one port once
+  int fault_port = -1;
+  bit fault_drop = 1'b0;
+  bit fault_done = 1'b0;
+
+  initial begin
+    string name;
+    for (int p = 0; p < HELD_PORTS; p++) begin
+      held[p] = 1'b0;
+      held_reset[p] = 1'b1;
+      held_word[p] = '0;
+      held_cycles[p] = 0;
+    end
+    if ($value$plusargs("stability_fault=%s", name)) begin
+      for (int p = 0; p < HELD_PORTS; p++) if (name == HELD_NAMES[p]) fault_port = p;
+      fault_drop = $test$plusargs("stability_drop");
+      if (fault_port < 0) fail($sformatf("no port %s for the stability fault", name));
+      else if (fault_drop) $display("self-test: the monitor of %s drops its first held word", name);
+      else $display("self-test: the monitor of %s sees bit 0 of its first held word inverted", name);
+    end
+  end
+
+  function automatic void check_held(int port, logic valid, logic ready, logic [63:0] word,
+                                     logic rst_n);
+    if (port == fault_port && held[port] && !held_reset[port] && rst_n && !fault_done) begin
+      fault_done = 1'b1;
+      if (fault_drop) valid = 1'b0;
+      else word[0] = ~word[0];
+    end
+
+    if (held[port] && !held_reset[port] && rst_n) begin
+      held_cycles[port]++;
+      if (valid !== 1'b1)
+        fail($sformatf("%s: valid fell before the word %016h was taken", HELD_NAMES[port],
+                       held_word[port]));
+      else if (word !== held_word[port])
+        fail($sformatf("%s: offered word changed from %016h to %016h before the transfer",
+                       HELD_NAMES[port], held_word[port], word));
+    end
+
+    held_reset[port] = !rst_n || (held_reset[port] && valid !== 1'b0);
+    held[port] = valid === 1'b1 && ready !== 1'b1;
+    held_word[port] = word;
+  endfunction
+
+  always @(posedge clk_phy) begin
+    for (int l = 0; l < 3; l++) begin
+      check_held(l, tx_valid[l], tx_ready[l],
+                 {27'd0, tx_abort[l], tx_bytes[l], tx_last[l], tx_first[l], tx_data[l]},
+                 rst_phy_n);
+      check_held(3 + l, txvec_valid[l], txvec_ready[l],
+                 {30'd0, txvec_last[l], txvec_first[l], txvec_data[l]}, rst_phy_n);
+    end
+  end
+
+  always @(posedge clk_core) check_held(6, hq_sts_valid, hq_sts_ready, hq_sts_data, rst_core_n);
+
+  always @(posedge clk_ring)
+    check_held(7, ring_out_valid, ring_out_ready, {48'd0, ring_out_data}, rst_ring_n);
+
+  always @(posedge clk_fab)
+    check_held(8, axi_arvalid, axi_arready,
+               {15'd0, axi_arid, axi_arburst, axi_arsize, axi_arlen, axi_araddr}, rst_fab_n);
 
   // RESET PULSES
   // A pulse starts between 5% and 45% of its clock's period after a rising edge, so that
@@ -1664,6 +1749,11 @@ module tbr_tb;
     wait_idle(40000);
     if (restarts_seen != restarts_expected)
       fail($sformatf("%0d RESTART statuses for %0d resets", restarts_seen, restarts_expected));
+    if (fault_port >= 0 && !fault_done)
+      fail($sformatf("stability fault on %s never injected", HELD_NAMES[fault_port]));
+    $display("held word cycles: %0d %0d %0d (tx) %0d %0d %0d (txvec) %0d (hq_sts) %0d (ring_out) %0d (axi_ar)",
+             held_cycles[0], held_cycles[1], held_cycles[2], held_cycles[3], held_cycles[4],
+             held_cycles[5], held_cycles[6], held_cycles[7], held_cycles[8]);
     $display("%s: %0d PSDU words on links 0 to 2: %0d %0d %0d", test_name,
              tx_words_total[0] + tx_words_total[1] + tx_words_total[2],
              tx_words_total[0], tx_words_total[1], tx_words_total[2]);
