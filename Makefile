@@ -19,7 +19,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 SIGNOFF = signoff run signoff/tbr.toml -j $(NUM_CORES)
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-rejects model bench mutants early ci picture four-state four-state-rejects scan-shift scan-shift-rejects
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-rejects model bench function early ci picture four-state four-state-rejects scan-shift scan-shift-rejects
 
 # FLOW
 synth:
@@ -42,8 +42,10 @@ flow-ci: place
 		$(CURDIR)/scripts/flow_check.tcl -log $(REPORTS)/flow_check.log
 
 # FLOORPLAN AND SCAN CHECK
+ROUTED_ODB ?=
+
 check-floorplan:
-	openroad -exit -no_splash scripts/check_floorplan.tcl -log $(REPORTS)/check_floorplan.log
+	ROUTED_ODB=$(ROUTED_ODB) openroad -exit -no_splash scripts/check_floorplan.tcl -log $(REPORTS)/check_floorplan.log
 
 # The check must reject settings that break a rule: here a copy of the flow
 # settings that lets signals onto M8.
@@ -54,6 +56,16 @@ check-floorplan-rejects:
 	else \
 		echo "check_floorplan rejected settings with signals on M8, as it must"; \
 	fi
+	mkdir -p $(OBJECTS)/off_track
+	cp $(RESULTS)/2_1_floorplan.odb $(OBJECTS)/off_track/
+	printf '%s\n' 'read_db $(PLACED)' \
+		'set bank [[ord::get_db_block] findInst {u_xbar.g_bank\[0\].u_bank.u_ram}]' \
+		'lassign [$$bank getLocation] x y' \
+		'$$bank setPlacementStatus PLACED' \
+		'$$bank setLocation $$x [expr {$$y + 270}]' \
+		'write_db $(OBJECTS)/off_track/3_3_place_gp.odb' | openroad -exit -no_splash /dev/stdin
+	! FLOW_RESULTS=$(OBJECTS)/off_track openroad -exit -no_splash scripts/check_floorplan.tcl > $(OBJECTS)/off_track/check.log
+	grep "^FAIL macro pins on M4 tracks" $(OBJECTS)/off_track/check.log
 
 # VERIFICATION AND SIGN-OFF
 model:
@@ -62,8 +74,9 @@ model:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
-mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-mutants
+# Coverage runs from RTL freeze on.
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 early:
 	$(SIGNOFF) --early $(PLACED) --out build/signoff-early
@@ -73,7 +86,7 @@ early:
 # them all. Checks after the flow read the placed database that flow-ci
 # leaves.
 ci:
-	$(MAKE) --keep-going mutants four-state four-state-rejects flow-ci early check-floorplan check-floorplan-rejects
+	$(MAKE) --keep-going function four-state four-state-rejects flow-ci early check-floorplan check-floorplan-rejects
 
 # FOUR-STATE RESET SIMULATION
 four-state:
@@ -86,14 +99,15 @@ four-state-rejects:
 # SCAN SHIFT
 # The chains are shifted in a netlist written from the placed database.
 SCAN_NETLIST := $(OBJECTS)/scan_shift.v
+SCAN_ODB ?= $(PLACED)
 
 scan-shift:
-	PLACED_ODB=$(PLACED) PLACED_NETLIST=$(SCAN_NETLIST) openroad -exit -no_splash tests/scan_shift/placed_netlist.tcl
+	PLACED_ODB=$(SCAN_ODB) PLACED_NETLIST=$(SCAN_NETLIST) openroad -exit -no_splash tests/scan_shift/placed_netlist.tcl
 	scripts/scan_shift.sh $(SCAN_NETLIST) build/scan_shift
 
 # The check must fail on a netlist in which one flop of chain 7 does not shift.
 scan-shift-rejects:
-	PLACED_ODB=$(PLACED) PLACED_NETLIST=$(SCAN_NETLIST) openroad -exit -no_splash tests/scan_shift/placed_netlist.tcl
+	PLACED_ODB=$(SCAN_ODB) PLACED_NETLIST=$(SCAN_NETLIST) openroad -exit -no_splash tests/scan_shift/placed_netlist.tcl
 	scripts/scan_shift.sh --rejects $(SCAN_NETLIST) build/scan_shift_rejects
 
 # LAYOUT PICTURE
@@ -138,6 +152,8 @@ gds:
 # The checks read the flow's libraries and wire model through its vars.sh.
 # The clock checks need the built tree, the share checks any database.
 CTS_ODB := $(LAYOUT_RESULTS)/4_cts.odb
+CLOCK_ODB ?= $(CTS_ODB)
+CLOCK_SPEF ?=
 CHECK_OPENROAD = openroad -exit -no_splash -threads 2
 
 .PHONY: flow-vars check-clock check-shares check-clock-skew check-gate-enable \
@@ -151,16 +167,18 @@ check-clock: check-clock-skew check-gate-enable
 check-shares: check-gated-share check-slvt-share
 
 check-clock-skew: flow-vars
-	. $(OBJECTS)/vars.sh && CHECK_ODB=$(CTS_ODB) $(CHECK_OPENROAD) scripts/clock_skew.tcl -log $(REPORTS)/clock_skew.log
+	. $(OBJECTS)/vars.sh && CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) scripts/clock_skew.tcl -log $(REPORTS)/clock_skew.log
 
 check-gate-enable: flow-vars
-	. $(OBJECTS)/vars.sh && CHECK_ODB=$(CTS_ODB) $(CHECK_OPENROAD) scripts/gate_enable.tcl -log $(REPORTS)/gate_enable.log
+	. $(OBJECTS)/vars.sh && CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) scripts/gate_enable.tcl -log $(REPORTS)/gate_enable.log
+
+SHARE_ODB ?= $(PLACED)
 
 check-gated-share: flow-vars
-	. $(OBJECTS)/vars.sh && CHECK_ODB=$(PLACED) $(CHECK_OPENROAD) scripts/gated_share.tcl -log $(REPORTS)/gated_share.log
+	. $(OBJECTS)/vars.sh && CHECK_ODB=$(SHARE_ODB) $(CHECK_OPENROAD) scripts/gated_share.tcl -log $(REPORTS)/gated_share.log
 
 check-slvt-share:
-	CHECK_ODB=$(PLACED) $(CHECK_OPENROAD) scripts/slvt_share.tcl -log $(REPORTS)/slvt_share.log
+	CHECK_ODB=$(SHARE_ODB) $(CHECK_OPENROAD) scripts/slvt_share.tcl -log $(REPORTS)/slvt_share.log
 
 # The clock checks must reject a database without a tree, and limits that
 # the tree cannot meet.
@@ -194,3 +212,40 @@ check-shares-rejects: flow-vars
 		'write_db $(OBJECTS)/slvt_heavy.odb' | $(CHECK_OPENROAD) /dev/stdin
 	! CHECK_ODB=$(OBJECTS)/slvt_heavy.odb $(CHECK_OPENROAD) scripts/slvt_share.tcl > $(REPORTS)/slvt_share_heavy.log
 	grep "^FAIL SLVT share" $(REPORTS)/slvt_share_heavy.log
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output.
+FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
+FINAL_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+HANDOFF := build/handoff
+
+.PHONY: views signoff signoff-run signoff-checks
+
+views:
+	$(ORFS_LAYOUT) do-generate_abstract CORNERS=slow
+	$(ORFS_LAYOUT) do-generate_abstract CORNERS=fast
+	mkdir -p $(HANDOFF)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.v $(FINAL_SPEF) \
+		$(LAYOUT_RESULTS)/tbr_top.lef $(LAYOUT_RESULTS)/tbr_top_slow.lib $(LAYOUT_RESULTS)/tbr_top_fast.lib \
+		constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+
+# SIGN-OFF
+# From a clean checkout: synthesis to GDS and the views, then the whole
+# signoff run and the project's own checks on the routed database. Every
+# check runs even when one before it fails.
+signoff:
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) gds
+	$(MAKE) views
+	$(MAKE) --keep-going signoff-run signoff-checks
+
+signoff-run:
+	$(SIGNOFF) --out build/signoff
+
+signoff-checks:
+	$(MAKE) --keep-going CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) SHARE_ODB=$(FINAL_ODB) SCAN_ODB=$(FINAL_ODB) ROUTED_ODB=$(FINAL_ODB) \
+		check-clock check-shares check-floorplan four-state scan-shift

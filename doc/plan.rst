@@ -167,7 +167,11 @@ macros over 0.53. With the measured 84,746 cells (run r02) that gives a core of
 * North centre: ``host_port`` and ``ac_select`` under the clk_core entry. South
   centre: ``ring_node``.
 * Macros sit on the manufacturing grid, aligned to rows, with a 2 um halo, and
-  none is rotated.
+  none is rotated. Their signal pins are 24 nm squares on M4, which the detailed
+  router reaches only along an M4 track, so each macro's lower edge sits where a
+  row boundary (0.270 um) meets the M4 track pitch (0.048 um). That happens every
+  2.160 um from the core edge, and the core edge itself is 2.160 um inside the
+  die.
 
 Signals route on M2 to M7. The chip runs RF-control and baseband buses over the
 block on a third of the M7 tracks, so vertical M7 corridors covering at least a

@@ -6,8 +6,11 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_cell [$db findMaster BUFx12_ASAP7_75t_L]
-set free_cell [$db findMaster BUFx2_ASAP7_75t_L]
+# The trunk, the gates and the trees are SLVT, which takes about an eighth
+# off the insertion at SS for some 1,000 cells of the SLVT allowance.
+set trunk_cell [$db findMaster BUFx12_ASAP7_75t_SL]
+set free_cell [$db findMaster BUFx2_ASAP7_75t_SL]
+set gate_cell [$db findMaster ICGx8DC_ASAP7_75t_SL]
 
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked well
@@ -96,12 +99,10 @@ foreach region $regions {
   # A region's registers can spread across the core. They are split by
   # tiles of a third of the core's width, and each part gets a root buffer
   # at its median and a tree of its own. A part of under 50 registers joins
-  # the nearest larger one. A buffer beside the ICGx1 drives the part roots.
+  # the nearest larger one. The gate is sized up to drive the part roots
+  # itself, which saves the buffer stage that an ICGx1 would need.
+  $icg swapMaster $gate_cell
   set gated_net [[$icg findITerm GCLK] getNet]
-  set drive [odb::dbInst_create $block $trunk_cell clk_drive_$name]
-  $drive setLocation $x [expr {$y + [[$icg getMaster] getHeight]}]
-  set drive_net [odb::dbNet_create $block [$gated_net getName]_drive]
-  [$drive findITerm Y] connect $drive_net
   set parts [dict create]
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -112,7 +113,6 @@ foreach region $regions {
       $iterm disconnect
     }
   }
-  [$drive findITerm A] connect $gated_net
   set centres [dict create]
   dict for {key sinks} $parts {
     set xs {}
@@ -151,7 +151,7 @@ foreach region $regions {
   dict for {key sinks} $parts {
     set root [odb::dbInst_create $block $trunk_cell clk_root_${name}_$part]
     $root setLocation {*}[dict get $centres $key]
-    [$root findITerm A] connect $drive_net
+    [$root findITerm A] connect $gated_net
     set part_net [odb::dbNet_create $block [$gated_net getName]_part$part]
     [$root findITerm Y] connect $part_net
     foreach iterm $sinks {
@@ -171,8 +171,8 @@ foreach region $regions {
   set free_net [odb::dbNet_create $block clk_free_$name]
   [$free findITerm Y] connect $free_net
 
-  lappend clock_trunk_nets clk_tap_$name [$drive_net getName]
-  lappend clock_trunk_insts $branch $icg $drive $free
+  lappend clock_trunk_nets clk_tap_$name [$gated_net getName]
+  lappend clock_trunk_insts $branch $icg $free
   lappend tree_nets clk_free_$name
   lappend taps [list $x $y $free_net]
 }
@@ -223,8 +223,8 @@ foreach name $clock_trunk_nets {
 # ungated branch and the other three clocks, and never the trunk.
 set ::env(CTS_ARGS) [list \
   -clk_nets [concat $tree_nets clk_phy clk_fab clk_ring] \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_max_diameter 50 \
   -balance_levels \

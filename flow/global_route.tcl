@@ -1,24 +1,3 @@
-# MACRO PIN ACCESS
-# The macros' signal pins are 24 nm squares on M4 at their west edge. Placed
-# on the site and row grid, they lie off the M4 and M5 tracks, and the
-# detailed router cannot reach some of them (DRT-0255). place_macro moves
-# each macro by less than a track pitch so that its pins sit on the tracks.
-# It counts a macro as overlapping itself, hence -allow_overlap.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lassign [$inst getLocation] x y
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation R0 -allow_overlap
-    lassign [$inst getLocation] snapped_x snapped_y
-    puts [format "Macro [$inst getName] moves by %d, %d nm" \
-      [expr {($snapped_x - $x) * 1000 / $dbu}] [expr {($snapped_y - $y) * 1000 / $dbu}]]
-    $inst setPlacementStatus FIRM
-  }
-}
-
 # ROUTING LAYERS
 # Clock nets stay on M4 and above, where the tree's wires were estimated.
 # With the stock 0.25 on every layer, global routing used 44% of M2 and 35%

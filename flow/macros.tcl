@@ -1,6 +1,8 @@
 # MACRO PLACEMENT
-# Macros sit on the site grid (0.054 um) and on row boundaries (0.270 um),
-# both multiples of the 1 nm manufacturing grid.
+# Macros sit on the site grid (0.054 um) in x. In y they sit on row
+# boundaries (0.270 um) that are also on the M4 track pitch (0.048 um), so
+# their M4 signal pins lie on tracks that the detailed router can reach. Both
+# hold every 2.160 um from the core edge, which is itself on the M4 grid.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / 1000.0}]
@@ -12,6 +14,7 @@ set core_height [expr {$core_uy - $core_ly}]
 
 set halo 2.0
 set channel 6.0
+set macro_y_grid 2.160
 
 # Descriptor caches, east: two stacks of two, flush with the east edge. Each
 # stack has its pin channel on its west side.
@@ -35,9 +38,9 @@ foreach entry $caches {
   set stack [expr {$index / 2}]
   set level [expr {$index % 2}]
   set x [expr {$core_ux - $cache_width - (1 - $stack) * $stack_pitch}]
-  set y [expr {$stack_bottom + $level * 0.270 * ceil(($cache_height + 2 * $halo) / 0.270)}]
+  set y [expr {$stack_bottom + $level * $macro_y_grid * ceil(($cache_height + 2 * $halo) / $macro_y_grid)}]
   set x [expr {$core_lx + 0.054 * floor(($x - $core_lx) / 0.054)}]
-  set y [expr {$core_ly + 0.270 * round(($y - $core_ly) / 0.270)}]
+  set y [expr {$core_ly + $macro_y_grid * round(($y - $core_ly) / $macro_y_grid)}]
   set cache [lindex $entry 1]
   $cache setOrient R0
   $cache setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
@@ -55,7 +58,7 @@ set bank_height [expr {[$bank_master getHeight] / 1000.0}]
 set bank_pitch [expr {$bank_width + $channel + 2 * $halo}]
 set row_width [expr {[llength $banks] * $bank_pitch}]
 set row_west [expr {$cache_west - $channel - $row_width}]
-set y [expr {$core_ly + 0.270 * round(($core_height - $bank_height) / 2 / 0.270)}]
+set y [expr {$core_ly + $macro_y_grid * round(($core_height - $bank_height) / 2 / $macro_y_grid)}]
 set index 0
 foreach entry $banks {
   set x [expr {$row_west + $index * $bank_pitch + $channel + $halo}]

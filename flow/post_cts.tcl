@@ -34,8 +34,10 @@ proc clock_pin_name {iterm} {
 }
 
 # MACRO CLOCK PINS
-# Each macro clock pin joins the leaf of its own clock's register tree whose
-# driver is nearest.
+# Each macro clock pin gets a buffer of its own beside the pin, driven from
+# the same net as the nearest leaf buffer of its clock's register tree, so
+# the pin arrives with the registers around it. Hung on a leaf net directly,
+# a pin 30 to 40 um away arrived 60 ps after that leaf's registers.
 set macro_pins {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -49,6 +51,8 @@ foreach macro [$block getInsts] {
     lappend macro_pins [list [$macro findITerm $pin] [$property getValue]]
   }
 }
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffers 0
 foreach entry $macro_pins {
   lassign $entry iterm net_name
   set box [$iterm getBBox]
@@ -73,10 +77,20 @@ foreach entry $macro_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm Y] getNet]
-  puts [format "Macro clock [clock_pin_name $iterm] joins [[$best getMaster] getName] [$best getName], %.1f um away" \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set name clk_macro_[incr macro_buffers]
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set macro_box [[$iterm getInst] getBBox]
+  $buffer setLocation [expr {[$macro_box xMin] - 3 * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block $name]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  puts [format "Macro clock [clock_pin_name $iterm] gets $name beside it, driven with [$best getName] from %.1f um" \
+    [expr {$best_distance / double($dbu)}]]
 }
+global_connect
 
 # TIMING AFTER THE TREE
 # Port budgets count from the built tree's mean arrival, so the SDC is read
@@ -123,49 +137,67 @@ proc report_branches {branches title} {
 file delete $::env(REPORTS_DIR)/4_clock_branches.rpt
 report_branches $branches "Late arrival at the slow corner, as built"
 
-# BRANCH PADDING
-# The tree builder balances each listed net alone, so short branches arrive
-# early. Delay cells go in at the branch root, between the gate and its tree,
-# until the branch's earliest sink reaches the floor, without its latest
-# passing the ceiling. The window is the planned 270 to 350 ps with 15 ps to
-# spare, moved up to end at the latest sink where a branch already ends
-# later. Each round adds at most one cell a branch: an HB1 delay cell where
-# more than 50 ps are missing, else a BUFx2.
-set latest 0.0
-foreach net $branches {
-  set latest [expr {max($latest, [lindex [branch_arrivals $net] 2])}]
+# LEAF PADDING
+# The tree builder balances each listed net alone, and leaves one branch
+# two levels deep and the next three, so leaves within a branch differ by
+# up to 90 ps and whole branches by more. Delay cells go in ahead of each
+# early leaf buffer, which then drives its registers as before, until the
+# leaf's earliest register reaches the floor without its latest passing the
+# ceiling. The ceiling is the latest register, or 330 ps if that is earlier,
+# which leaves 20 ps for routed wires, and the floor 50 ps below it. Each
+# round adds at most one cell a leaf: an HB1 delay cell where more than 70 ps
+# are missing, else a BUFx2. An HB1 ahead of a leaf buffer adds 50 to 80 ps,
+# so a smaller step overshoots the ceiling.
+# Some buffers drive registers and further buffers at once, so a leaf's
+# window covers every register below it.
+proc leaf_arrivals {leaf} {
+  set arrivals {}
+  foreach iterm [lindex [clock_tree_sinks [[$leaf findITerm Y] getNet]] 0] {
+    lappend arrivals [get_property [get_pins [clock_pin_name $iterm]] arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
-set ceiling [expr {max(335.0, $latest)}]
+
+set leaves {}
+foreach net $branches {
+  foreach driver [lindex [clock_tree_sinks $net] 1] {
+    foreach load [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] in {CLK clk rclk wclk}} {
+        lappend leaves $driver
+        break
+      }
+    }
+  }
+}
+set latest 0.0
+foreach leaf $leaves {
+  set latest [expr {max($latest, [lindex [leaf_arrivals $leaf] 1])}]
+}
+set ceiling [expr {max(330.0, $latest)}]
 set floor [expr {$ceiling - 50.0}]
 set fine_cell [$db findMaster BUFx2_ASAP7_75t_L]
 set coarse_cell [$db findMaster HB1xp67_ASAP7_75t_L]
 set pads 0
 for {set round 0} {$round < 12} {incr round} {
   set padded 0
-  foreach net $branches {
-    lassign [branch_arrivals $net] count low high
+  foreach leaf $leaves {
+    lassign [leaf_arrivals $leaf] low high
     set missing [expr {min($floor - $low, $ceiling - $high)}]
-    if {$missing < 10.0} {
+    if {$missing < 8.0} {
       continue
     }
-    set pad_cell [expr {$missing > 50.0 ? $coarse_cell : $fine_cell}]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set driver [[$net getFirstOutput] getInst]
+    set pad_cell [expr {$missing > 70.0 ? $coarse_cell : $fine_cell}]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
     set name clk_pad_[incr pads]
     set pad [odb::dbInst_create $block $pad_cell $name]
-    lassign [$driver getLocation] x y
+    lassign [$leaf getLocation] x y
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
     set pad_net [odb::dbNet_create $block $name]
     $pad_net setSigType CLOCK
-    foreach iterm $loads {
-      $iterm connect $pad_net
-    }
+    $input connect $pad_net
     [$pad findITerm A] connect $net
     [$pad findITerm Y] connect $pad_net
     incr padded
@@ -176,7 +208,7 @@ for {set round 0} {$round < 12} {incr round} {
   global_connect
   estimate_parasitics -placement
 }
-puts "Branch padding: $pads delay cells"
+puts "Leaf padding: $pads delay cells ahead of [llength $leaves] leaves"
 report_branches $branches "Late arrival at the slow corner, after padding with $pads cells"
 report_clock_latency -clocks {clk_phy clk_fab clk_ring} -digits 1 >> $::env(REPORTS_DIR)/4_clock_branches.rpt
 

@@ -107,6 +107,37 @@ foreach macro $macros {
       [expr {$west_gap / double($dbu)}] $rows_in_halo]
 }
 
+# Macro signal pins lie on M4 tracks, so that the detailed router reaches
+# them along the track.
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_tracks [dict create]
+foreach y [[$block findTrackGrid $m4] getGridY] {
+  dict set m4_tracks $y 1
+}
+set off_track {}
+set pin_count 0
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $m4} {
+          continue
+        }
+        incr pin_count
+        set centre [expr {[[$macro getBBox] yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+        if {![dict exists $m4_tracks $centre]} {
+          lappend off_track "[$macro getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+}
+row [expr {$pin_count > 0 && [llength $off_track] == 0}] "macro pins on M4 tracks" \
+  "$pin_count pins, [llength $off_track] off the tracks[expr {[llength $off_track] ? ": [lrange $off_track 0 4]" : ""}]"
+
 # Macros keep two halos apart
 set closest ""
 foreach macro $macros {
@@ -138,8 +169,10 @@ foreach macro $macros {
     }
   }
 }
-row [expr {[dict size $bank_rows] == 1 && abs($middle) <= 270}] "staging row" \
-  [format "%d row(s), %.2f um off the middle" [dict size $bank_rows] [expr {$middle / $dbu}]]
+# The row's height is quantised to the 2.160 um macro grid, so it may sit up
+# to half that step off the middle.
+row [expr {[dict size $bank_rows] == 1 && abs($middle) <= 1080}] "staging row" \
+  [format "%d row(s), %.2f um off the middle (rule one row, within 1.08 um)" [dict size $bank_rows] [expr {$middle / $dbu}]]
 set stacks [lsort -unique [dict values $cache_columns]]
 row [expr {[dict size $cache_columns] == 2 && $stacks eq "2" && $east}] "cache stacks" \
   "[dict size $cache_columns] column(s) of [join [dict values $cache_columns] {, }] on the east side"
@@ -292,6 +325,46 @@ foreach macro $macros {
   }
 }
 row [expr {$metal == 0}] "M7 corridors free" "$metal block shapes on M7 inside the corridors"
+
+# Routed signal and clock wires, and their vias to M7, inside a corridor.
+# ROUTED_ODB names the routed database, whose corridors are the same.
+if {[info exists ::env(ROUTED_ODB)] && $::env(ROUTED_ODB) ne ""} {
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $::env(ROUTED_ODB)
+  set routed_block [[$routed getChip] getBlock]
+  set routed_metal 0
+  set routed_nets 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net [$routed_block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr routed_nets
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        if {"M7" in $layers && [in_corridor [$shape xMin] [$shape xMax]]} {
+          incr routed_metal
+        }
+      }
+    }
+  }
+  row [expr {$routed_nets > 0 && $routed_metal == 0}] "M7 corridors free, routed" \
+    "$routed_metal wire and via shapes on M7 inside the corridors, over $routed_nets routed nets"
+}
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through SI and QN to its

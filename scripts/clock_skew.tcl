@@ -141,7 +141,26 @@ row 1 "clock tree" "$buffers buffers and inverters, [llength $sinks] sinks"
 source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc $repo/constraints/func.sdc
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed database comes with its extracted SPEF in CHECK_SPEF, read for
+# each corner. Without one, wires are estimated from placement.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  if {![file readable $::env(CHECK_SPEF)]} {
+    row 0 "parasitics" "$::env(CHECK_SPEF) not readable"
+    finish
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CHECK_SPEF)
+  }
+  puts "parasitics $::env(CHECK_SPEF)"
+} else {
+  # Clock nets route on M4 to M7, so their wires are estimated at M5's
+  # resistance rather than the platform's default for clocks.
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement"
+}
 set clock [get_clocks clk_core]
 if {![$clock is_propagated]} {
   row 0 "propagated" "clk_core is ideal after the SDC"
