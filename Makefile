@@ -19,7 +19,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 SIGNOFF = signoff run signoff/tbr.toml -j $(NUM_CORES)
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-rejects model bench function early ci picture four-state four-state-rejects scan-shift scan-shift-rejects
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-rejects check-corridors-rejects model bench function early ci picture four-state four-state-rejects scan-shift scan-shift-rejects
 
 # FLOW
 synth:
@@ -67,6 +67,16 @@ check-floorplan-rejects:
 	! FLOW_RESULTS=$(OBJECTS)/off_track openroad -exit -no_splash scripts/check_floorplan.tcl > $(OBJECTS)/off_track/check.log
 	grep "^FAIL macro pins on M4 tracks" $(OBJECTS)/off_track/check.log
 
+# The routed part of the corridor rule must reject a database with one wire
+# in a corridor. Any database serves, since the probe brings its own wire.
+CORRIDOR_PROBE_SOURCE ?= $(PLACED)
+
+check-corridors-rejects:
+	IN_ODB=$(CORRIDOR_PROBE_SOURCE) OUT_ODB=$(OBJECTS)/corridor_probe.odb \
+		openroad -exit -no_splash tests/floorplan/corridor_probe.tcl
+	! ROUTED_ODB=$(OBJECTS)/corridor_probe.odb openroad -exit -no_splash scripts/check_floorplan.tcl > $(OBJECTS)/corridor_probe.log
+	grep "^FAIL M7 corridors free, routed" $(OBJECTS)/corridor_probe.log
+
 # VERIFICATION AND SIGN-OFF
 model:
 	scripts/run_models.sh
@@ -86,7 +96,8 @@ early:
 # them all. Checks after the flow read the placed database that flow-ci
 # leaves.
 ci:
-	$(MAKE) --keep-going function four-state four-state-rejects flow-ci early check-floorplan check-floorplan-rejects
+	$(MAKE) --keep-going function four-state four-state-rejects flow-ci early check-floorplan check-floorplan-rejects \
+		check-corridors-rejects
 
 # FOUR-STATE RESET SIMULATION
 four-state:

@@ -78,7 +78,7 @@ set +e
 timeout "$build_limit" verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module scan_shift_tb -Mdir "$work/obj" \
     "$repo/tests/scan_shift/scan_shift_tb.sv" "$design" "$work/cells.v" \
-    "$repo/tests/scan_shift/TAPCELL_ASAP7_75t_L.v" "$repo"/tb/models/*.v \
+    "$repo/tests/scan_shift/ICGx8DC_ASAP7_75t_SL.v" "$repo"/tb/models/*.v \
     > "$work/build.log" 2>&1
 result=$?
 set -e

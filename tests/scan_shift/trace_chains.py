@@ -27,7 +27,7 @@ def parse(text):
 
 
 def next_stages(net, instances, loads, port):
-    # Scan inputs and the port reached through buffers and inverters
+    # Scan inputs and the port reached through buffers, hold delay cells and inverters
     stages = []
     reached_port = False
     pending = [(net, 0)]
@@ -43,7 +43,7 @@ def next_stages(net, instances, loads, port):
             cell, pins = instances[name]
             if cell.startswith("SDFH") and pin == "SI":
                 stages.append((name, inversions))
-            elif pin == "A" and cell.startswith("BUF") and pins.get("Y"):
+            elif pin == "A" and cell.startswith(("BUF", "HB")) and pins.get("Y"):
                 pending.append((pins["Y"], inversions))
             elif pin == "A" and cell.startswith("INV") and pins.get("Y"):
                 pending.append((pins["Y"], inversions + 1))
