@@ -40,8 +40,8 @@ export SYNTH_HIERARCHICAL = 0
 # The outline is frozen with the RTL. flow/floorplan.tcl derived it from the
 # synthesised area at 53%, and gives the same figures without these lines.
 export CORE_UTILIZATION_TARGET = 53
-export CORE_AREA = 2.160 2.160 229.930 154.170
-export DIE_AREA = 0 0 232.090 156.330
+export CORE_AREA = 2.160 2.160 229.932 154.170
+export DIE_AREA = 0 0 232.092 156.330
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
