@@ -122,12 +122,16 @@ scan-shift-rejects:
 	scripts/scan_shift.sh --rejects $(SCAN_NETLIST) build/scan_shift_rejects
 
 # LAYOUT PICTURE
-# The README's picture, from the placed database.
+# The README's picture, from the placed database by default. PICTURE_ODB
+# names another, and PICTURE_LAYERS the metal layers to show.
 PYTHON_EXE ?= python3
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_ODB ?= $(PLACED)
+PICTURE_PNG ?= doc/layout_placed.png
+
 picture:
-	PLACED_ODB=$(PLACED) PLACED_DEF=$(OBJECTS)/placed.def openroad -exit -no_splash scripts/placed_def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(OBJECTS)/placed.def doc/layout_placed.png \
+	PLACED_ODB=$(PICTURE_ODB) PLACED_DEF=$(OBJECTS)/picture.def openroad -exit -no_splash scripts/placed_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(OBJECTS)/picture.def $(PICTURE_PNG) \
 		$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 		$(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef

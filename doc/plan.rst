@@ -152,7 +152,21 @@ about 8,000 um2 of cells. The macros take 4 x 16.72 x 84.0 + 4 x 8.36 x 33.6 =
 figure, and the outline is frozen with the RTL. The floorplan script sizes the
 core from the synthesised area (flops counted at their scan-flop size) plus the
 macros over 0.53. With the measured 84,746 cells (run r02) that gives a core of
-227.77 x 152.01 um at 52.96%, which is the outline until the RTL freezes.
+227.77 x 152.01 um at 52.96%.
+
+The RTL is frozen with the outline below. The RTL is that of commit 4735048,
+unchanged since, and the outline is set in flow/config.mk at commit 8f11b62.
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test.
+
+========= ====================== ======================= ==============
+outline   width x height         corners                 area
+========= ====================== ======================= ==============
+die       232.092 x 156.330 um   (0, 0) to               36,282.9 um2
+                                 (232.092, 156.330)
+core      227.772 x 152.010 um   (2.160, 2.160) to       34,623.6 um2
+                                 (229.932, 154.170)
+========= ====================== ======================= ==============
 
 * West: the three lanes in bands, link 0 north and link 2 south, with their PHY
   sides against the west edge and the ``phyN_`` pins at the height of lane n. The
@@ -215,39 +229,60 @@ target            315 ps    window 270 to 350 ps
 ================= ========= ========================================================
 
 A floor matters as much as the ceiling, because the tree builder balances each
-listed net alone. Short branches and small regions are padded with delay buffers
-at the gate output after the first tree. Each tap also has an ungated branch
+listed net alone. Early leaves are padded with delay cells after the first tree,
+as described below. Each tap also has an ungated branch
 through a cell matched to the gate's delay, for the enable registers, the
 synchronisers, the reset synchronisers and the ``hq_upd_`` input registers. A
 few more run on it because they must see events while their region sleeps: the
 clk_core side of the prefetch request FIFO, the read pointers of the lanes' RX
 FIFOs and of the payload FIFO, and the ``RESTART`` bookkeeping of ``host_port``.
-On the placed design of run r02 that is 323 of 10,177 clk_core flops, so 96.8%
+On the placed design of run r05 that is 324 of 10,193 clk_core flops, so 96.8%
 sit behind a regional gate (``make check-shares``), against the 85% required.
 
-The first tree (run r04) places the trunk as a BUFx12 root under the clk_core
-pin and seven BUFx12 branch buffers in the channel west of bank 2, between two
-M7 corridors. Each gate sits at the median of its registers, its enable register
-2 um east and a BUFx2 ungated-branch buffer 2 um west. The lane and staging
-regions spread over the whole core, so each region's tree is split into parts a
-third of the core wide, with a BUFx12 beside the ICG driving the part roots.
+The trunk is a root buffer under the clk_core pin and seven branch buffers in
+the channel west of bank 2, between two M7 corridors, one at each tap's height.
+Each gate sits at the median of its registers, its enable register 2 um east and
+the ungated-branch buffer 2 um west. The lane and staging regions spread over
+the whole core, so each region's registers are split into parts by tiles a third
+of the core wide, and each part has a root buffer and a tree of its own. The
+gate is an ``ICGx8DC``, which drives the part roots itself.
 
-============ ========================== ===============================
-region       SS arrival, flow report    SS arrival, own check (derated)
-============ ========================== ===============================
-g_lane0      353.6 - 378.4 ps           389.4 - 426.2 ps
-g_lane1      354.3 - 404.9 ps           389.5 - 440.1 ps
-g_lane2      360.3 - 392.7 ps           387.0 - 447.6 ps
-g_stage      333.1 - 410.8 ps           349.3 - 433.6 ps
-g_fill       351.9 - 395.5 ps           346.7 - 388.5 ps
-g_select     355.3 - 401.3 ps           369.7 - 420.1 ps
-g_config     357.7 - 388.0 ps           378.2 - 407.7 ps
-ungated      --                         352.1 - 409.6 ps
-============ ========================== ===============================
+The trunk, the gates and the trees are SLVT. In LVT the same structure reached
+395 ps before padding (run r05), and the SLVT cells take about 60 ps off, for
+some 1,100 cells of the 25% SLVT allowance. Each macro clock pin gets a buffer of
+its own beside the pin, driven from the parent of the nearest leaf, because a pin
+hung on a leaf 30 to 40 um away arrived 60 ps after that leaf's registers (r04).
 
-Both miss the 350 ps ceiling, so this tree is not the one we sign off. The
-regions need fences or bands so their local trees stay short, and the cache read
-clocks need leaf buffers of their own.
+The tree builder puts the leaves of one branch at different depths, so after the
+tree a delay cell (``BUFx2`` or ``HB1``) goes in ahead of each early leaf buffer
+until the leaf's registers sit between a floor and a ceiling 50 ps apart. The
+ceiling is the latest register, or 330 ps if that is earlier, which leaves 20 ps
+for routed wires. Padding at the branch roots, as first built, could not mend
+spreads inside a branch and pushed one branch to 416 ps (r05).
+
+============ ====================== =====
+region       SS arrival after tree  sinks
+============ ====================== =====
+g_lane0      273.1 - 313.5 ps       2,340
+g_lane1      279.3 - 327.2 ps       2,340
+g_lane2      277.8 - 321.5 ps       2,340
+g_stage      273.4 - 302.9 ps       1,554
+g_fill       250.6 - 324.8 ps       687
+g_select     281.9 - 288.0 ps       121
+g_config     273.6 - 309.5 ps       495
+ungated      274.1 - 296.5 ps       324
+all          250.6 - 327.2 ps       10,201
+============ ====================== =====
+
+The figures are late arrivals at SS with the SDC's 5% derate, from ``make
+check-clock`` (scripts/clock_skew.tcl) on run r06's clock-tree database, with
+wires estimated at M5's resistance. Insertion is 327.2 ps and skew 76.6 ps, so
+both targets are met at this stage. One register of ``g_fill``
+(``req_data[31]``) arrives at 250.6 ps, under the plan's 270 ps floor, because
+its leaf buffer also drives a further buffer that is already at the ceiling.
+The gate enables have at least 177.6 ps of slack (``g_lane1`` hold at FF). The
+same check on the routed database, with its extracted SPEF, is what the target
+is judged by, and it has not been made yet.
 
 Each gate's enable comes straight from a register placed beside the gate. That
 register is a sink at about 315 ps while the gate's clock pin sees about 150 ps,

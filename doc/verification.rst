@@ -285,6 +285,15 @@ line                            meaning
                                 trigger to the first TXVECTOR word taken
 =============================== ==================================================
 
+Coverage and mutants
+--------------------
+
+``make function`` runs the bench with the sign-off's coverage and mutant checks,
+and CI runs it on every landing from RTL freeze on. Signoff run sm4 (commit
+f340892) reached 97.6% of lines and 95.3% of branches, against 90% for each,
+with no exclusion. Mutants are caught at 25 of 30 in the all draw and 16 of 20 in
+the control draw; the survivors are below.
+
 What is not checked
 -------------------
 

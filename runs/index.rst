@@ -15,6 +15,8 @@ r01   75289d5    global place   +1.7 ps      0            --     --         --  
 r02   21772d9    global place   -21.5 ps     -0.89 ns     --     --         --    11,536       81,510
 r03   4735048    global place   -40.5 ps     -2.05 ns     --     --         --    11,587       82,007
 r04   21772d9    detail route   +1.8 ps      0            +20 ps 0          --    --           --
+r05   35c166f+   clock tree     -18.7 ps GP  -35.3 ps GP  --     --         --    11,585       82,221
+r06   f340892    detail route   +0.6 ps GR   0            +20 ps 0          2,767 12,638       91,848
 ===== ========== ============== ============ ============ ====== ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -33,3 +35,13 @@ r04   21772d9    detail route   +1.8 ps      0            +20 ps 0          --  
 * r04: the planned clock tree and global route on r02's placement, with three
   detailed routes stopped by unreachable macro pins or by the end of the session
   (record r04_clock_tree). No GDS.
+* r05: commit 35c166f with the macros moved onto the M4 track grid (the change
+  landed in f340892). Global placement reached clk_core -18.7 ps (TNS -35.3 ps)
+  with 82,221 standard cells at 11,585 um2; the clock tree of r04 on it spread
+  from 329 to 416 ps after padding and took 6,355 hold buffers (record
+  r05_macro_grid). Stopped after the tree.
+* r06: r05's placement with the tree of commit f340892 (SLVT trunk and trees,
+  delay cells ahead of early leaves) and global route, whose timing the row
+  gives (GR). Its detailed route was stopped in its fourth pass at the end of
+  the session; the DRC column is the router's count after its third pass. No
+  GDS (record r06_routed).

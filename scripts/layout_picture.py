@@ -20,11 +20,13 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 view.zoom_fit()
 
-# Cell outlines and macros only, so the picture shows the floorplan.
+# Cell outlines, macros, blockages and the metal layers named in
+# PICTURE_LAYERS (M4 and M7 by default: the macro pins and the corridors).
+metals = os.environ.get("PICTURE_LAYERS", "M4 M7").split()
 for layer in view.each_layer():
     source = layer.source
     layer.visible = ("OUTLINE" in source or "PLACEMENT" in source
-                     or source.startswith("M4") or source.startswith("M7")
+                     or any(source.startswith(metal) for metal in metals)
                      or "BLOCKAGE" in source)
 
 view.set_config("background-color", "#ffffff")
