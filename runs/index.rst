@@ -16,7 +16,7 @@ r02   21772d9    global place   -21.5 ps     -0.89 ns     --     --         --  
 r03   4735048    global place   -40.5 ps     -2.05 ns     --     --         --    11,587       82,007
 r04   21772d9    detail route   +1.8 ps      0            +20 ps 0          --    --           --
 r05   35c166f+   clock tree     -18.7 ps GP  -35.3 ps GP  --     --         --    11,585       82,221
-r06   f340892    detail route   +0.6 ps GR   0            +20 ps 0          2,767 12,638       91,848
+r06   f340892    detail route   +0.6 ps GR   0            +20 ps 0          132   12,638       91,848
 ===== ========== ============== ============ ============ ====== ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -42,6 +42,6 @@ r06   f340892    detail route   +0.6 ps GR   0            +20 ps 0          2,76
   r05_macro_grid). Stopped after the tree.
 * r06: r05's placement with the tree of commit f340892 (SLVT trunk and trees,
   delay cells ahead of early leaves) and global route, whose timing the row
-  gives (GR). Its detailed route was stopped in its fourth pass at the end of
-  the session; the DRC column is the router's count after its third pass. No
+  gives (GR). Its detailed route was stopped in its seventh pass at the end of
+  the session; the DRC column is the router's count after its sixth pass. No
   GDS (record r06_routed).

@@ -77,15 +77,20 @@ minutes, and the passes then went as follows (8 threads, peak 30 GB)::
     [INFO DRT-0195] Start 2nd optimization iteration.
     [INFO DRT-0199]   Number of violations = 2767.
     [INFO DRT-0195] Start 3rd optimization iteration.
-        Completing 50% with 2033 violations.
+    [INFO DRT-0199]   Number of violations = 253.
+    [INFO DRT-0195] Start 4th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 139.
+    [INFO DRT-0195] Start 5th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 132.
+    [INFO DRT-0195] Start 6th optimization iteration.
 
-The run was stopped in its fourth pass, at the end of the session, with no
-routed database written. The count fell by a factor of eight from the first
-pass to the second and then by about a quarter a pass, so more passes are
-needed, and how many is not known. The violation types were not read, because
-the router writes its report only at the end. The next run starts from this
-run's global-route database (``make route``) and should write its report after
-each pass, so that the places where the passes stall can be found.
+The first pass took 51 minutes and the second 55, and from the fourth on a pass
+took under three minutes. The run was stopped in its seventh pass, at the end
+of the session, with 132 violations and no routed database written. The
+violation types were not read, because the router writes its report only at the
+end. The next run starts from this run's global-route database (``make
+route``), about 2 hours 10 minutes to this point on 8 threads, and the last
+violations, if the router leaves any, go to an ECO stage on the routed database.
 
 Sign-off checks on the placed database (sp1)
 --------------------------------------------

@@ -67,8 +67,8 @@ Open:
 
 * Detailed route, fill, GDS, the hand-off views and the whole `signoff run` in
   both modes. Run r06's detailed route went from 29,448 violations after its
-  first pass to 2,767 after its third, and was stopped in its fourth (record
-  r06_routed). `make signoff` holds the whole sequence. Flat timing across a hierarchy does
+  first pass to 132 after its sixth, and was stopped in its seventh at the end
+  of the session (record r06_routed). `make signoff` holds the whole sequence. Flat timing across a hierarchy does
   not apply, because the design is one level.
 * The clk_core insertion and skew on the routed database with extracted
   parasitics, and the IR drop and power, which need the routed database.
