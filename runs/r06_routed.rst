@@ -84,12 +84,12 @@ minutes, and the passes then went as follows (8 threads, peak 30 GB)::
     [INFO DRT-0199]   Number of violations = 132.
     [INFO DRT-0195] Start 6th optimization iteration.
 
-The first pass took 51 minutes and the second 55, and from the fourth on a pass
-took under three minutes. The run was stopped in its seventh pass, at the end
+The passes took 51, 62, 38, 20, 5 and 3 minutes; the second shared the machine
+with a CI run at 4 threads, which slowed it. The run was stopped in its seventh pass, at the end
 of the session, with 132 violations and no routed database written. The
 violation types were not read, because the router writes its report only at the
 end. The next run starts from this run's global-route database (``make
-route``), about 2 hours 10 minutes to this point on 8 threads, and the last
+route``), about 3 hours to this point on 8 threads with pin access, and the last
 violations, if the router leaves any, go to an ECO stage on the routed database.
 
 Sign-off checks on the placed database (sp1)
