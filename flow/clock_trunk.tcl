@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 }
 
 # REGIONS
-# Each regional gate gets a tap at the median of its registers.
+# Each regional gate gets a tap, first at the median of its registers.
 set regions {}
 foreach gate {g_lane0 g_lane1 g_lane2 g_stage g_fill g_select g_config} {
   set icg [$block findInst $gate.u_icg]
@@ -147,11 +147,39 @@ foreach region $regions {
       dict unset parts $key
     }
   }
+  # A part more than 150 um from the gate gets a clone of the gate beside
+  # it, on a trunk branch of its own and with the gate's enable and test
+  # enable. In run r09's first tree lane0's gate stood 230 um from the part
+  # that holds the lane's status entries by the host port, and that part's
+  # 441 registers arrived at 386 to 404 ps on the gated wire, 110 ps after
+  # the nearest part. Repeaters every 70 um on that wire added 26 ps, and a
+  # gate moved to the middle of its parts made the large near parts 80 ps
+  # later instead.
   set part 0
   dict for {key sinks} $parts {
+    lassign [dict get $centres $key] centre_x centre_y
+    set feed $gated_net
+    if {abs($centre_x - $x) + abs($centre_y - $y) > 150 * $dbu} {
+      set clone_branch [odb::dbInst_create $block $trunk_cell clk_branch_${name}_$part]
+      $clone_branch setLocation $trunk_x $centre_y
+      [$clone_branch findITerm A] connect $trunk_net
+      set clone_tap [odb::dbNet_create $block clk_tap_${name}_$part]
+      [$clone_branch findITerm Y] connect $clone_tap
+      set clone [odb::dbInst_create $block $gate_cell $gate.u_icg_$part]
+      $clone setLocation [expr {$centre_x - 3 * $dbu}] $centre_y
+      [$clone findITerm CLK] connect $clone_tap
+      foreach pin {ENA SE} {
+        [$clone findITerm $pin] connect [[$icg findITerm $pin] getNet]
+      }
+      set feed [odb::dbNet_create $block clk_${name}_gate$part]
+      [$clone findITerm GCLK] connect $feed
+      lappend clock_trunk_insts $clone_branch $clone
+      lappend clock_trunk_nets [$clone_tap getName] [$feed getName]
+      puts "Clone $gate.u_icg_$part for [llength $sinks] registers at [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] um"
+    }
     set root [odb::dbInst_create $block $trunk_cell clk_root_${name}_$part]
-    $root setLocation {*}[dict get $centres $key]
-    [$root findITerm A] connect $gated_net
+    $root setLocation $centre_x $centre_y
+    [$root findITerm A] connect $feed
     set part_net [odb::dbNet_create $block [$gated_net getName]_part$part]
     [$root findITerm Y] connect $part_net
     foreach iterm $sinks {
@@ -213,13 +241,14 @@ foreach inst $clock_trunk_insts {
 }
 
 # TRUNK RULE
-# Double spacing on every clock layer, double width on M6 and M7 only. Every
+# Double spacing on every clock layer, triple width on M6 and M7 only. Every
 # routing layer from M2 up is rectangle-only, and a double-width wire on M4 or
-# M5 that meets a single-width via landing leaves an L-shaped corner: run r06
-# ended its sixth detailed-route pass with 126 such violations, all on these
-# nets. The layers are given as pairs; a bare list of multipliers is read as
-# layer names.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M2:M7 *2}
+# M5 that meets a single-width via landing leaves an L-shaped corner (run r06,
+# 126 violations). The deck also bars an even multiple of the minimum width
+# across a wire that turns (M6.W.3, M7.W.3): at double width, run r07 left two
+# such markers where a trunk wire turned north on M6. The layers are given as
+# pairs; a bare list of multipliers is read as layer names.
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M2:M7 *2}
 foreach name $clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

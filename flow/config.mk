@@ -33,7 +33,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# State machines keep their RTL encoding and registers stay ahead of the
+# case tables that Yosys reads as ROMs, so that every RTL register has a
+# partner of the same name in the netlist for the RTL comparison. Recoded
+# (one-hot state_q) and moved (rate_six, t_pre) registers left 84 RTL
+# registers without one in signoff run s07.
+export SYNTH_ARGS = -noabc -nofsm -nordff
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
@@ -65,6 +70,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TBR_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 20
+# Routed and extracted, run r07 gave back what repair had left at global
+# route and missed setup by 1.1 ps, and three pins passed the 0.32 ns slew
+# limit at SS by up to 35 ps: repair keeps margins on both.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -134,6 +134,68 @@ proc report_branches {branches title} {
   close $channel
 }
 
+# STRAY SINKS
+# The tree builder hangs some registers on a net that also drives the next
+# level of buffers, up to 70 um from its driver: in run r07 these were the
+# 35 clock pins over the 60 ps slew limit at TT (u_lane2.u_align.rows_q[0]
+# on clknet_1_1__leaf_clk_lane2_part1, 72 um from its BUFx12). Each goes to
+# the nearest leaf of its own branch, which also leaves no leaf below another.
+proc is_clock_sink {iterm} {
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+    && ![[[$iterm getInst] getMaster] isBlock]}]
+}
+
+set rehung 0
+foreach net $branches {
+  set leaf_drivers {}
+  set mixed_nets {}
+  foreach driver [lindex [clock_tree_sinks $net] 1] {
+    set output [[$driver findITerm Y] getNet]
+    set sinks 0
+    set buffers 0
+    foreach load [$output getITerms] {
+      if {[is_clock_sink $load]} {
+        incr sinks
+      } elseif {[$load isInputSignal]} {
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match HB* $master]} {
+          incr buffers
+        }
+      }
+    }
+    if {$sinks > 0 && $buffers == 0} {
+      lappend leaf_drivers $driver
+    } elseif {$sinks > 0} {
+      lappend mixed_nets $output
+    }
+  }
+  if {[llength $leaf_drivers] == 0} {
+    continue
+  }
+  foreach mixed $mixed_nets {
+    foreach load [$mixed getITerms] {
+      if {![is_clock_sink $load]} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      set best ""
+      foreach leaf $leaf_drivers {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $load disconnect
+      $load connect [[$best findITerm Y] getNet]
+      incr rehung
+    }
+  }
+}
+puts "Stray sinks: $rehung register clock pins moved to the nearest leaf of their branch"
+estimate_parasitics -placement
+
 file delete $::env(REPORTS_DIR)/4_clock_branches.rpt
 report_branches $branches "Late arrival at the slow corner, as built"
 
@@ -144,12 +206,13 @@ report_branches $branches "Late arrival at the slow corner, as built"
 # early leaf buffer, which then drives its registers as before, until the
 # leaf's earliest register reaches the floor without its latest passing the
 # ceiling. The ceiling is the latest register, or 330 ps if that is earlier,
-# which leaves 20 ps for routed wires, and the floor 50 ps below it. Each
+# which leaves 20 ps for routed wires, and the floor 45 ps below it.
+# Routed, run r07 spread 7 ps wider than its 75.5 ps estimate. Each
 # round adds at most one cell a leaf: an HB1 delay cell where more than 70 ps
 # are missing, else a BUFx2. An HB1 ahead of a leaf buffer adds 50 to 80 ps,
 # so a smaller step overshoots the ceiling.
-# Some buffers drive registers and further buffers at once, so a leaf's
-# window covers every register below it.
+# A leaf below one padded in the same round waits for the next round,
+# since it moves with it (run r07 overshot where both took a cell).
 proc leaf_arrivals {leaf} {
   set arrivals {}
   foreach iterm [lindex [clock_tree_sinks [[$leaf findITerm Y] getNet]] 0] {
@@ -159,9 +222,13 @@ proc leaf_arrivals {leaf} {
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+# A branch with only a few registers gets no tree, and they hang on the
+# branch net itself (run r09's first tree: g_stage's and g_select's enable
+# registers at 141 and 159 ps), so the branch buffer is their leaf.
 set leaves {}
 foreach net $branches {
-  foreach driver [lindex [clock_tree_sinks $net] 1] {
+  set branch_driver [[$net getFirstOutput] getInst]
+  foreach driver [concat [list $branch_driver] [lindex [clock_tree_sinks $net] 1]] {
     foreach load [[[$driver findITerm Y] getNet] getITerms] {
       if {[$load isInputSignal] && [[$load getMTerm] getName] in {CLK clk rclk wclk}} {
         lappend leaves $driver
@@ -175,13 +242,17 @@ foreach leaf $leaves {
   set latest [expr {max($latest, [lindex [leaf_arrivals $leaf] 1])}]
 }
 set ceiling [expr {max(330.0, $latest)}]
-set floor [expr {$ceiling - 50.0}]
+set floor [expr {$ceiling - 45.0}]
 set fine_cell [$db findMaster BUFx2_ASAP7_75t_L]
 set coarse_cell [$db findMaster HB1xp67_ASAP7_75t_L]
 set pads 0
 for {set round 0} {$round < 12} {incr round} {
   set padded 0
+  set moved {}
   foreach leaf $leaves {
+    if {[dict exists $moved [$leaf getName]]} {
+      continue
+    }
     lassign [leaf_arrivals $leaf] low high
     set missing [expr {min($floor - $low, $ceiling - $high)}]
     if {$missing < 8.0} {
@@ -200,6 +271,9 @@ for {set round 0} {$round < 12} {incr round} {
     $input connect $pad_net
     [$pad findITerm A] connect $net
     [$pad findITerm Y] connect $pad_net
+    foreach below [lindex [clock_tree_sinks $pad_net] 1] {
+      dict set moved [$below getName] 1
+    }
     incr padded
   }
   if {$padded == 0} {

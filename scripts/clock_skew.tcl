@@ -58,13 +58,23 @@ foreach inst [$block getInsts] {
     dict lappend gates $gate [$inst getName]
   }
 }
+# A gate may have clones beside its far parts (flow/clock_trunk.tcl), each
+# on the gate's own enable net.
 set regions {}
 foreach gate $gate_names {
-  if {![dict exists $gates $gate] || [llength [dict get $gates $gate]] != 1} {
-    row 0 "gate $gate" "[expr {[dict exists $gates $gate] ? [llength [dict get $gates $gate]] : 0}] ICG instances (rule exactly one)"
+  set instances [expr {[dict exists $gates $gate] ? [dict get $gates $gate] : {}}]
+  if {[lsearch -exact $instances $gate.u_icg] < 0} {
+    row 0 "gate $gate" "no $gate.u_icg among [llength $instances] ICG instances"
     continue
   }
-  dict set regions [lindex [dict get $gates $gate] 0] $gate
+  set enable [[[$block findInst $gate.u_icg] findITerm ENA] getNet]
+  foreach instance $instances {
+    if {[[[$block findInst $instance] findITerm ENA] getNet] ne $enable} {
+      row 0 "gate $gate" "$instance is no clone of $gate.u_icg: its enable differs"
+      continue
+    }
+    dict set regions $instance $gate
+  }
 }
 
 # CLOCK NETWORK

@@ -50,13 +50,27 @@ foreach inst [$block getInsts] {
     dict lappend gates $gate [$inst getName]
   }
 }
+# A gate may have clones beside its far parts (flow/clock_trunk.tcl), each
+# on the gate's own enable net and checked against its own clock.
 set found {}
 foreach gate $gate_names {
-  if {![dict exists $gates $gate] || [llength [dict get $gates $gate]] != 1} {
-    row 0 "gate $gate" "[expr {[dict exists $gates $gate] ? [llength [dict get $gates $gate]] : 0}] ICG instances (rule exactly one)"
+  set instances [expr {[dict exists $gates $gate] ? [dict get $gates $gate] : {}}]
+  if {[lsearch -exact $instances $gate.u_icg] < 0} {
+    row 0 "gate $gate" "no $gate.u_icg among [llength $instances] ICG instances"
     continue
   }
-  dict set found $gate [lindex [dict get $gates $gate] 0]
+  set enable [[[$block findInst $gate.u_icg] findITerm ENA] getNet]
+  dict set found $gate $gate.u_icg
+  foreach instance $instances {
+    if {$instance eq "$gate.u_icg"} {
+      continue
+    }
+    if {[[[$block findInst $instance] findITerm ENA] getNet] ne $enable} {
+      row 0 "gate $gate" "$instance is no clone of $gate.u_icg: its enable differs"
+      continue
+    }
+    dict set found $instance $instance
+  }
 }
 
 # CLOCK TREE
