@@ -170,24 +170,24 @@ reset the ring answers at once, and the clk_core side takes every register's val
 when it returns. A response to a request that arrived before or during a ring
 reset is never sent.
 
-=========== ================ ====== ===================================================
-address     name             reset  fields
-=========== ================ ====== ===================================================
-0x00        ``ID``           —      read only, 0x54425231
-0x01        ``CONTROL``      0      [2:0] link n answers triggers when bit n is 1
-0x02        ``PRESENT``      —      read only, [0] the clk_core side is out of reset
-0x10 + 8n   ``LINK_AID``     0      [11:0] our AID12 on link n
-0x11 + 8n   ``LINK_MAC_LO``  0      our MAC address, octets 0 to 3 (octet 0 in [7:0])
-0x12 + 8n   ``LINK_MAC_HI``  0      [15:0] octets 4 and 5
-0x13 + 8n   ``LINK_BSSID_LO`` 0     BSSID, octets 0 to 3
-0x14 + 8n   ``LINK_BSSID_HI`` 0     [15:0] octets 4 and 5
-0x15 + 8n   ``LINK_POWER``   0xF614 [7:0] maximum transmit power, [15:8] minimum,
-                                    each signed dBm
-0x16 + 8n   ``LINK_MODE``    0      [0] MCS 12 and 13 accepted
-0x30 + 2a   ``RING_BASE``    0      descriptor ring of ACI a, byte address, aligned
-                                    to the ring's size in bytes
-0x31 + 2a   ``RING_SIZE``    7      [3:0] log2 of the ring's entries, 4 to 12
-=========== ================ ====== ===================================================
+=========== ================= ====== ===================================================
+address     name              reset  fields
+=========== ================= ====== ===================================================
+0x00        ``ID``            —      read only, 0x54425231
+0x01        ``CONTROL``       0      [2:0] link n answers triggers when bit n is 1
+0x02        ``PRESENT``       —      read only, [0] the clk_core side is out of reset
+0x10 + 8n   ``LINK_AID``      0      [11:0] our AID12 on link n
+0x11 + 8n   ``LINK_MAC_LO``   0      our MAC address, octets 0 to 3 (octet 0 in [7:0])
+0x12 + 8n   ``LINK_MAC_HI``   0      [15:0] octets 4 and 5
+0x13 + 8n   ``LINK_BSSID_LO`` 0      BSSID, octets 0 to 3
+0x14 + 8n   ``LINK_BSSID_HI`` 0      [15:0] octets 4 and 5
+0x15 + 8n   ``LINK_POWER``    0xF614 [7:0] maximum transmit power, [15:8] minimum,
+                                     each signed dBm
+0x16 + 8n   ``LINK_MODE``     0      [0] MCS 12 and 13 accepted
+0x30 + 2a   ``RING_BASE``     0      descriptor ring of ACI a, byte address, aligned
+                                     to the ring's size in bytes
+0x31 + 2a   ``RING_SIZE``     7      [3:0] log2 of the ring's entries, 4 to 12
+=========== ================= ====== ===================================================
 
 Unused bits read 0. A write to a read-only register is answered with the value
 it holds. A ``RING_SIZE`` outside 4 to 12 reads back as written and is taken as 7.
@@ -307,29 +307,29 @@ is the cycle in which the PSDU's last word is taken.
 
 Fields read (bit 0 is the first bit of the field, as in the standard):
 
-=================== =========== =================================================
-field               bits        use
-=================== =========== =================================================
-Duration            octets 2-3  15 bits, bit 15 ignored
+=================== ============ =================================================
+field               bits         use
+=================== ============ =================================================
+Duration            octets 2-3   15 bits, bit 15 ignored
 TA                  octets 10-15 Address 1 of our MPDUs
-UL Length           CI 15:4     L_LENGTH
-GI and HE-LTF Type  CI 21:20    0: 1x LTF, 1.6 us GI; 1: 2x, 1.6 us; 2: 4x, 3.2 us
-Num HE-LTF Symbols  CI 25:23    0: 1, 1: 2, 2: 4, 3: 6, 4: 8 symbols
+UL Length           CI 15:4      L_LENGTH
+GI and HE-LTF Type  CI 21:20     0: 1x LTF, 1.6 us GI; 1: 2x, 1.6 us; 2: 4x, 3.2 us
+Num HE-LTF Symbols  CI 25:23     0: 1, 1: 2, 2: 4, 3: 6, 4: 8 symbols
 LDPC Extra Symbol   CI 27
-AP Tx Power         CI 33:28    AP power in dBm is the value minus 20
-Pre-FEC Padding     CI 35:34    a_init, where 0 means 4
+AP Tx Power         CI 33:28     AP power in dBm is the value minus 20
+Pre-FEC Padding     CI 35:34     a_init, where 0 means 4
 PE Disambiguity     CI 36
 AID12               UI 11:0
-RU Allocation       UI 19:12    bits 19:13 are the RU index
-UL FEC Coding Type  UI 20       1 for LDPC
+RU Allocation       UI 19:12     bits 19:13 are the RU index
+UL FEC Coding Type  UI 20        1 for LDPC
 UL MCS              UI 24:21
 UL DCM              UI 25
-Num SS              UI 31:29    NSS minus 1
-UL Target RSSI      UI 38:32    0 to 90 is -110 + value dBm; 127 is full power
+Num SS              UI 31:29     NSS minus 1
+UL Target RSSI      UI 38:32     0 to 90 is -110 + value dBm; 127 is full power
 AC Preference Level UI 39
-TID Aggregation Lim UI 44:42    (trigger-dependent octet, bits 4:2)
-Preferred AC        UI 47:46    ACI (trigger-dependent octet, bits 7:6)
-=================== =========== =================================================
+TID Aggregation Lim UI 44:42     (trigger-dependent octet, bits 4:2)
+Preferred AC        UI 47:46     ACI (trigger-dependent octet, bits 7:6)
+=================== ============ =================================================
 
 A trigger is not answered, and the PSDU ends the link's work, when any of these
 holds: GI and HE-LTF Type is 3, the HE-LTF symbol code is over 4, the RU index is
@@ -400,6 +400,10 @@ word   fields
 ====== =====================================================================
 
 The first word is offered within 2,000 clk_core cycles of end of trigger.
+
+A clk_core reset abandons a response whose TXVECTOR has been offered but not
+taken in full. What the link then sends for that response is free. The next
+TXVECTOR on the link starts with word 0 and ``_first`` high.
 
 PSDU
 ~~~~

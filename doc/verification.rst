@@ -48,6 +48,8 @@ Bench models
 * PHY, one per link. It plays the RX words of the script and raises
   ``_tx_ready`` and ``_txvec_ready`` always, or at random in runs that ask for it.
   In its back-pressure mode it raises ``_txvec_ready`` in one cycle of sixteen.
+  In the directed cases of ``exact_fit`` and ``txvector_reset`` it holds
+  ``_txvec_ready`` low on every link for as long as the case needs.
 * AXI4 memory. It serves every read from the memory image after a random latency,
   returns the bursts of one ID in order and interleaves IDs beat by beat. It
   rejects a burst that breaks the port's rules, a descriptor read outside its
@@ -70,7 +72,11 @@ Checks
 Every PSDU is parsed, not compared word by word:
 
 * TXVECTOR words against the record, and the first word offered within 2,000
-  clk_core cycles of end of trigger.
+  clk_core cycles of end of trigger. The offer is timed from the first cycle in
+  which ``_txvec_valid`` is high, for every TXVECTOR of a link.
+* A TXVECTOR word outside a response must have ``_first`` high. A response that
+  a reset abandons before its TXVECTOR is taken in full may end with an abort
+  word (``_last`` and ``_abort``) and no PSDU.
 * ``_first``, ``_last``, the byte count of the last word, a ``_tx_valid`` that
   stays high inside a PSDU, and a length of exactly ``psdu_length``.
 * Every delimiter's CRC-8, signature and reserved bit. Zero-length delimiters are
@@ -90,7 +96,9 @@ Across PSDUs and statuses:
   idle point the reported ring indexes of an AC have no hole.
 * Every claimed MPDU has exactly one status whose fields match its descriptor.
   Each link's sent statuses follow its transmitted MPDUs in order, and no MPDU is
-  transmitted after an aborted report.
+  transmitted after an aborted report. The bench keeps up to 4,096 transmitted
+  MPDUs per link that wait for their status, in a circular log, and fails when
+  more are waiting.
 * ``RESTART`` comes first after every clk_core reset and after power-on, follows
   each clk_fab reset, and no update is taken before it. A reset that begins while
   a ``RESTART`` waits on ``hq_sts_`` must bring a second one. Because the clk_core
@@ -203,7 +211,12 @@ run              what it covers
                  115 bytes that leave 36 to 39 bytes after one MPDU. ``arready`` is
                  low in six cycles of ten throughout, and every AC is drained
 ``exact_fit``    PSDUs of 76 to 79 bytes against a granted head of 76 bytes on each
-                 link, which must be sent
+                 link, which must be sent. Then every link answers a trigger while
+                 its PHY holds ``_txvec_ready`` low, and the held TXVECTOR must
+                 match the plan. Three more triggers per link arrive during the
+                 hold and must be ignored. A ``LINK_POWER`` write with maximum
+                 equal to minimum, answered during the hold, must set the power
+                 of the next response
 ``reset_twice``  two 2-cycle pulses of rst_phy_n 1 to 16 cycles apart, so that the
                  second one meets the first one's hold at every point, each followed
                  by a response
@@ -234,6 +247,9 @@ port             checked cycles   runs
 ``ring_out_``    492              all twelve
 ``axi_ar*``      354              ``reset_core``, ``reset_fab``, ``selection``
 ================ ================ ===============================================
+
+The counts were taken before the held TXVECTOR case joined ``exact_fit``, which
+now holds a ``_txvec_`` word on every link as well.
 
 Self-test of the held-word check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,6 +286,21 @@ The reset exemption was checked the same way, with a bench built without it.
 clk_phy reset, and ``reset_fab`` on an ``axi_ar*`` request dropped in a clk_fab
 reset, which the interface note allows. The other runs pass.
 
+Self-test of the held TXVECTOR case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held TXVECTOR case of ``exact_fit`` has two faults of its own in the bench.
+``+hold_fault=power`` makes the bench expect the old power in the response after
+the ``LINK_POWER`` write, and ``+hold_fault=ignored`` makes it expect an answer to
+each of the triggers that arrive during the hold. ``make bench-own-rejects`` runs
+``exact_fit`` with each fault and passes only when the run fails with the message
+of that fault (``TXVECTOR word 3`` differing from the record, and the block not
+going idle). In the last run of the target the second fault ended with::
+
+   BENCH FAIL 72705.500 ns: the block did not go idle
+
+No sign-off run sets these plusargs. CI runs the target.
+
 Figures
 -------
 
@@ -285,24 +316,177 @@ line                            meaning
                                 trigger to the first TXVECTOR word taken
 =============================== ==================================================
 
+With the ``exact_fit`` additions and the bench corrections above, signoff runs b1
+and b2 passed 18 of 18 checks, with ``phy_word_rate`` 1 and ``txvector_cycles``
+131. Both were runs of ``signoff run --only bench`` in a scratch folder, not a
+full sign-off.
+
+Runs outside the sign-off bench
+-------------------------------
+
+Two runs do not fit the twelve of the sign-off bench, and run on their own
+through ``tb/run_bench.sh``:
+
+.. code-block:: sh
+
+   tb/run_bench.sh [--rtl DIR] OUT TEST [PLUSARG...]
+
+The script builds the bench with Verilator from the file lists of
+``design.json``, as the sign-off does, with the RTL taken from ``DIR`` when
+``--rtl`` is given. A run passes only when its last ``BENCH`` line is
+``BENCH PASS``. Neither run reads case files. The bench makes its own non-HT Basic
+Triggers and expected records from the Length and Power rules of the interface
+note.
+
+=========================== ========================== =======================
+make target                 run                        in CI
+=========================== ========================== =======================
+``bench-wrap``              ``wrap``                   yes
+``bench-txvector-reset``    ``txvector_reset``         no, a listed miss
+``bench-own-rejects``       ``wrap`` on faulty RTL,    yes
+                            ``exact_fit`` with its
+                            two bench faults
+=========================== ========================== =======================
+
+Ring index wrap
+~~~~~~~~~~~~~~~
+
+The ``wrap`` run takes the ring index of AC_BE across 65,536. The host keeps one
+ring of 512 entries (``RING_SIZE`` 9) filled from index 0, posting 32 entries at a
+time and never more than 256 ahead of the first index without a status. It posts
+67,584 MPDUs of TID 0 and 3, each with a 2-byte payload at offset 15 of a
+32-byte slot. Every MPDU therefore spans two staging rows, so the 16-bit row
+count wraps first, at index 32,768, and the ring index and the producer update
+wrap at 65,536. The sequence number wraps every 4,096 MPDUs. Each link gets a
+new trigger whenever it is idle and MPDUs are waiting, and each trigger asks for
+a PSDU of 29,978 bytes (RU 242, MCS 7).
+
+Every PSDU is parsed as in the other runs. Every MPDU must be sent once, in ring
+order on its link, and must match its descriptor and payload. Every status must
+be a sent status of a posted AC_BE index, with the 16-bit ring index and the
+fields of its descriptor, and must match the oldest MPDU of its link that has no
+status yet. The run stops with an error when no status arrives for 50,000
+clk_core cycles. Our last run printed::
+
+   wrap: 67584 MPDUs on AC_BE in 138 responses, sent on links 0 to 2: 22526 22580 22478; rows wrapped by cycle 526905, ring index by cycle 1051182
+   BENCH PASS
+
+A run takes 9 to 15 s after a Verilator build of 70 to 100 s.
+
+``bench-own-rejects`` runs ``wrap`` on a copy of the RTL whose fill control in
+``prefetch_core`` compares the producer and fetched indexes directly instead of
+taking their 16-bit difference. That copy passes all twelve sign-off runs, but
+``wrap`` stops once the producer index wraps::
+
+   BENCH FAIL 1099123.000 ns: no status for 50,000 cycles: index 65408 of 65664 posted is the first unreported
+
+The run is narrow. It uses one AC, one payload length of 2 bytes and non-HT
+triggers, with no resets. Its descriptor-read check only catches entries more
+than 257 below the producer index or beyond it.
+
+TXVECTOR held across a clk_core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``txvector_reset`` run configures the links and gets one plain response on
+each. It then sends a trigger on every link while every PHY holds
+``_txvec_ready`` low, waits until each link offers its first TXVECTOR word, and
+applies a 6-cycle rst_core_n pulse. The PHYs go on holding that word until 2 us
+after ``RESTART``, then take it. What becomes of the abandoned response is free
+(TXVECTOR, in the interface note), but the next TXVECTOR of every link must be
+framed from its first word. Two more responses follow on every link.
+
+The run fails on the current RTL at 13,393.3 ns with ``link 0: TXVECTOR word
+without _first outside a response``. ``lane_phy_tx`` clears ``vec_loaded_q`` on
+``core_gone`` only while no word is held. After the PHY takes the held word, the
+lane numbers the next TXVECTOR from word 1, which goes out without ``_first``.
+The miss stands in the pending list under ``txvector-reset``. The RTL of this
+layout is not changed, so the run is kept out of CI.
+
+Scan capture
+------------
+
+The scan shift simulation shows that every chain shifts. Scan capture shows
+that each flop takes its functional next state when ``scan_en`` is low. It runs
+on a netlist written from the routed database:
+
+.. code-block:: sh
+
+   make scan-capture            # routed netlist, build/scan_capture
+   make scan-capture-rejects    # the same with one scan enable tied high
+
+``make signoff-checks`` runs ``scan-capture`` after the flow. CI does not.
+
+``scripts/scan_capture/capture.py`` reads the netlist, traces the eight chains,
+the clock of each flop and the enable of each regional gate, and draws 16
+patterns from seed 1: a value for every flop, every input port and every macro
+read output. Pattern 0 opens every regional gate and pattern 1 shuts every one.
+It then computes the next state of every flop from the Liberty functions of the
+cells of the same netlist, one clock at a time in the order clk_ring, clk_fab,
+clk_phy, clk_core. A flop behind a shut gate keeps its loaded value, and an
+unknown value is carried as unknown. The testbench ``tb/scan/scan_capture_tb.sv``
+simulates the netlist in Verilator, with cell models that Yosys writes from the
+same Liberty files and flops starting at random values. For each pattern it
+loads every chain, gives one capture edge per clock in that order with
+``scan_en`` low, and unloads while loading the next pattern. The script
+(``scripts/scan_capture.sh``) fails on any captured bit that is wrong, that the
+reference leaves unknown, or that comes out unknown.
+
+On the routed netlist of run r07, our last run compared every flop:
+
+===== ========== ======= ==============
+chain clock      flops   bits compared
+===== ========== ======= ==============
+0     clk_core   2,538   40,608
+1     clk_core   2,532   40,512
+2     clk_core   2,547   40,752
+3     clk_core   2,576   41,216
+4     clk_phy    645     10,320
+5     clk_phy    651     10,416
+6     clk_fab    1,086   17,376
+7     clk_ring   641     10,256
+===== ========== ======= ==============
+
+All 13,216 flops passed with 0 wrong and 0 unknown bits. Of the 163,088 clk_core
+bits, 80,083 were held by a shut gate, and 2,830 bits on 694 flops depended on the
+macro read words. The run took 3 min 46 s.
+
+``scan-capture-rejects`` ties high the scan enable of the middle flop of chain 7
+(``u_ring.reg_ring_base[108]``), which the shift simulation cannot see, and passes
+only if chain 7 then fails on that flop alone. Its last run did, with 9 wrong bits
+on that flop. The wrong value also reached ``u_config.cfg_ring_base[108]`` of
+chain 1 through the crossing into clk_core, which captures last.
+
+Scan capture does not check:
+
+* A D input tied to a constant, or two chain cells swapped. The reference comes
+  from the same netlist, so it agrees with such a fault. The equivalence check
+  of the sign-off covers both.
+* The macros' read data. The macros are on no chain, and random words are
+  written on their outputs before the capture edges.
+* Primary outputs, which are not strobed.
+* Timing. The simulation is zero-delay.
+* Patterns beyond the 16 that seed 1 gives.
+
 Coverage and mutants
 --------------------
 
 ``make function`` runs the bench with the sign-off's coverage and mutant checks,
 and CI runs it on every landing from RTL freeze on. Signoff run sm4 (commit
 f340892) reached 97.6% of lines and 95.3% of branches, against 90% for each,
-with no exclusion. Mutants are caught at 25 of 30 in the all draw and 16 of 20 in
-the control draw; the survivors are below.
+with no exclusion. With the held TXVECTOR case in the bench, signoff run sm1
+caught 25 of 30 mutants in the all draw and 16 of 20 in the control draw. The
+five survivors of the all draw are below.
 
 What is not checked
 -------------------
 
-* ``_tx_`` and ``_txvec_`` words are held only in the ``long``, ``shared`` and
-  ``selection`` runs, because the other runs keep the PHY ready. No run holds a
-  ``_tx_`` or ``_txvec_`` word across a reset of clk_core or clk_fab, where the
-  check allows no drop. ``reset_core`` holds a ``RESTART`` on ``hq_sts_`` across
-  rst_fab_n.
-
+* ``_tx_`` words are held only in the ``long``, ``shared`` and ``selection`` runs,
+  and ``_txvec_`` words only in ``long``, ``selection``, ``exact_fit`` and
+  ``txvector_reset``, because the other runs keep the PHY ready. Only
+  ``txvector_reset`` holds a ``_txvec_`` word across a reset of clk_core, and it
+  fails. No run holds a ``_tx_`` word across a reset of clk_core or clk_fab, where
+  the check allows no drop. ``reset_core`` holds a ``RESTART`` on ``hq_sts_``
+  across rst_fab_n.
 * The 8-cycle rule from grant to first word in the transmit FIFO is internal, and
   is left to an assertion in the lane.
 * Where several lanes share an AC, the bench cannot see the claim order, so ring
@@ -317,53 +501,43 @@ What is not checked
   ``RESTART`` are not checked.
 * ``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0, and ``scan_out`` is
   left open because the interface note gives it no value in functional mode. The
-  chains are checked by the scan shift simulation of the placed netlist.
+  chains are checked by the scan shift and scan capture simulations of the
+  netlist.
 * ``axi_rresp`` is always 0.
-* ``RING_SIZE`` values outside 4 to 12 are not exercised, and only AC_BK of the
-  formats run wraps its ring (16 entries).
+* ``RING_SIZE`` values outside 4 to 12 are not exercised. In the sign-off runs
+  only AC_BK of the formats run wraps its ring (16 entries). The 16-bit ring
+  index and row counts wrap only in the ``wrap`` run, within its limits above.
 
 Mutants that no run can catch
 -----------------------------
 
-Some mutants change no output under any stimulus the interface allows, although
-the proof did not finish in its time limit:
+Five mutants of the all draw change no output under any input the interface
+allows, although the equivalence proofs that would show it do not finish at this
+size:
 
-* Bit 4 of ``raised_q`` inverted in its hold path in ``lane_power``. The bit flips
-  only while the lane is not planning. A planning step lasts more than 100 cycles
-  and runs the four-stage power pipeline in every one of them, so ``tx_power`` and
-  ``headroom`` are computed again from the trigger's fields before the step ends.
-  They hold from then on until the TXVECTOR takes them.
-* Bit 1 of the write count inverted in the level that gives ``wready`` of the
-  TXVECTOR FIFO in ``async_fifo``. The lane writes the four words of a TXVECTOR in
-  four consecutive cycles into the empty FIFO, which is four deep, starting at a
-  count that is a multiple of four. A response ends only after the PHY has taken
-  its TXVECTOR, and every reset of either side clears both counts. A read returns
-  to the write side through two flops on each side, so the level at the four
-  writes is 0, 1, 2 and 3, and the inverted bit makes it 2, 3, 0 and 1. The FIFO
-  never looks full, and its level outputs are not used.
-* Bit 0 of the preferred AC's rank cleared in the comparison with AC_VI (rank 3)
-  in ``ac_select``. Clearing bit 0 never moves a value across the step between 3
-  and 4, so ``3 >= rank`` keeps its result for every rank.
-* ``restart_q`` in the wake term of ``prefetch_core``. It keeps a clock running and
-  changes nothing else.
+* ``ac_select.sv:95``, bit 0 of the preferred AC's rank stuck at 0 in the
+  eligibility comparison of AC_VI. Ranks run from 1 to 4, so ``3 >= rank`` is
+  true exactly when bit 2 of the rank is 0, and bit 0 never decides it. The case
+  that would matter, the same fault in the comparison of AC_BE, is caught by the
+  ``selection`` run.
+* ``lane_power.sv:26``, bit 4 of ``raised_q`` inverted in its hold path.
+  ``raised_q`` can flip only while ``run`` is 0, and the power registers load
+  only while ``run`` is 1. Planning always takes longer than the four-cycle power
+  pipeline, so ``raised_q`` is computed again from the trigger's fields before
+  the power registers take it.
+* ``async_fifo.sv:50``, bit 1 of the write count inverted in the level behind
+  ``wready`` of the TXVECTOR FIFO. The lane writes the four TXVECTOR words in four
+  back-to-back cycles into an empty FIFO whose write count is a multiple of 4.
+  The read count returns through two flops and cannot move during those cycles,
+  so the FIFO never looks full. A PHY that holds ``_txvec_ready`` low cannot fill
+  it either, because the lane ignores triggers while it responds, which the held
+  TXVECTOR case of ``exact_fit`` checks at the ports.
+* ``tbr_top.sv:610`` (``wake_stage`` stuck at 1) and ``clock_gate.sv:9`` (test
+  enable of ``g_stage`` inverted). Both only keep the clock of ``g_stage``
+  running. While the region's wake term is low, no register of ``desc_read`` or
+  ``stage_xbar`` changes when it is clocked, and with the enable held high a
+  request is at most taken one cycle sooner. No port shows clock activity, and
+  the interface gives only upper bounds on timing.
 
-Two more keep the ``g_stage`` region clocked: ``wake_stage`` stuck at 1 in
-``tbr_top``, which also holds the region's enable high, and the test enable of
-``g_stage`` inverted in ``clock_gate``. Every run passes with either of them.
-
-* While the region's wake term is low, no register of ``desc_read`` or
-  ``stage_xbar`` changes when it is clocked. Each update needs a request, a refill,
-  a head that waits for its payload, a moved cache write pointer or data in
-  flight, and each of these raises the wake term.
-* In the first cycle of a wake the gate is still closed. Every accept of the
-  region is ANDed with its enable, so with the enable held high a request is only
-  taken one cycle sooner. With the gate open and the enable low, only the copies
-  of the cache write pointers move a cycle sooner. The bank reads are not gated by
-  the enable, but a lane reads only while it builds, and a building lane keeps the
-  region awake.
-
-Both mutants therefore move some internal handshakes, and with them some AXI reads
-and PSDU words, by a cycle, which the interface leaves free. The clock plan's rule
-that a region's gate closes while the region is idle can be seen only inside the
-block. The sign-off does not allow the bench to reach inside the design, so both
-mutants stay in the pending list.
+The sign-off does not allow the bench to reach inside the design, so all five
+stay in the pending list.

@@ -6,6 +6,7 @@ module tbr_tb;
   localparam int RX_WORDS = 16384;
   localparam int RECORD_WORDS = 24;
   localparam int RECORDS = 512;
+  localparam int OWN_RECORD = 500;  // first record that the bench writes itself
   localparam int MAX_DESC = 512;
   localparam int MAX_INDEX = 1024;
   localparam int BUF_BYTES = 32768;
@@ -264,6 +265,7 @@ module tbr_tb;
 
   // MODES
   int phy_mode = 0;
+  bit txvec_hold [3] = '{1'b0, 1'b0, 1'b0};
   int sts_mode = 0;
   int axi_latency_min = 4;
   int axi_latency_max = 40;
@@ -335,6 +337,40 @@ module tbr_tb;
 
   function automatic logic [63:0] desc_word(int aci, int desc);
     return descs[aci * MAX_DESC + desc];
+  endfunction
+
+  // RING INDEX WRAP RUN
+  // The wrap run has no case files. Its host keeps one ring of AC_BE filled from
+  // absolute index 0 past 65,536, so the ring index of the statuses and the
+  // block's 16-bit counts all wrap. Indexes here are absolute.
+  localparam int WRAP_MPDUS = 67584;
+  localparam int WRAP_WINDOW = 256;        // posted ahead of the first unreported index
+  localparam int WRAP_BATCH = 32;
+  localparam int WRAP_SLOTS = 1024;
+  localparam int WRAP_RING_SIZE = 9;
+  localparam logic [31:0] WRAP_RING = 32'h0004_0000;
+  localparam logic [31:0] WRAP_PAYLOAD = 32'h0002_0000;
+  localparam int WRAP_PAYLOADS = 64;
+
+  bit wrap_mode = 1'b0;
+  int wrap_posted = 0;
+  int wrap_reported = 0;
+  int wrap_producer = 0;
+  bit wrap_sent [WRAP_SLOTS];
+  bit wrap_status [WRAP_SLOTS];
+  int wrap_link_last [3] = '{-1, -1, -1};
+
+  // Length 2 at offset 15 spans two staging rows, so the row counts wrap at
+  // index 32,768 and the ring index at 65,536.
+  function automatic logic [63:0] wrap_desc(int index);
+    logic [31:0] address = WRAP_PAYLOAD + 32'((index % WRAP_PAYLOADS) * 32 + 15);
+    logic [3:0] tid = (index % 7 == 3) ? 4'd3 : 4'd0;
+    return {2'b00, 12'(index % 4096), tid, address, 14'd2};
+  endfunction
+
+  // absolute index of a 16-bit (or 12-bit sequence) value at or after the first unreported
+  function automatic int wrap_absolute(int value, int modulus);
+    return wrap_reported + ((value - wrap_reported) % modulus + modulus) % modulus;
   endfunction
 
   // HOST UPDATE QUEUE
@@ -428,6 +464,7 @@ module tbr_tb;
   int sts_count [3];
   int sts_done [3];
   longint last_status_cycle = 0;  // last status or PPDU end
+  longint ppdu_end_cycle [3] = '{0, 0, 0};
 
   // EXPECTED RESPONSES
   int expect_record [3][QUEUE];
@@ -538,16 +575,25 @@ module tbr_tb;
     if (seq_number[3:0] != 0) fail($sformatf("%s: fragment number set", where));
     seq_number = seq_number >> 4;
     aci = aci_of_tid(tid);
-    desc = desc_by_seq[aci][seq_number];
-    if (desc < 0) begin
-      fail($sformatf("%s: no descriptor of ACI %0d has sequence %0d", where, aci, seq_number));
-      return -1;
-    end
-    word = desc_word(aci, desc);
-    index = index_of_desc[aci][desc];
-    if (index < 0 || index >= posted[aci]) begin
-      fail($sformatf("%s: ACI %0d sequence %0d is not posted", where, aci, seq_number));
-      return -1;
+    if (wrap_mode) begin
+      index = wrap_absolute(seq_number, 4096);
+      if (aci != 0 || index >= wrap_posted) begin
+        fail($sformatf("%s: ACI %0d sequence %0d is not posted", where, aci, seq_number));
+        return -1;
+      end
+      word = wrap_desc(index);
+    end else begin
+      desc = desc_by_seq[aci][seq_number];
+      if (desc < 0) begin
+        fail($sformatf("%s: no descriptor of ACI %0d has sequence %0d", where, aci, seq_number));
+        return -1;
+      end
+      word = desc_word(aci, desc);
+      index = index_of_desc[aci][desc];
+      if (index < 0 || index >= posted[aci]) begin
+        fail($sformatf("%s: ACI %0d sequence %0d is not posted", where, aci, seq_number));
+        return -1;
+      end
     end
     if (int'(word[49:46]) != tid || int'(word[13:0]) != length - 30 || word[62] != fc1[3])
       fail($sformatf("%s: TID, length or retry differ from descriptor %0d", where, index));
@@ -569,6 +615,19 @@ module tbr_tb;
   endfunction
 
   function automatic void mpdu_sent(int link, int aci, int index);
+    if (wrap_mode) begin
+      if (wrap_sent[index % WRAP_SLOTS]) fail($sformatf("index %0d sent twice (link %0d)", index, link));
+      if (index <= wrap_link_last[link])
+        fail($sformatf("link %0d sent index %0d after index %0d", link, index, wrap_link_last[link]));
+      wrap_sent[index % WRAP_SLOTS] = 1'b1;
+      wrap_link_last[link] = index;
+      if (txl_count[link] - txl_done[link] >= LOG_SIZE) fail("MPDU log overflow");
+      txl_aci[link][txl_count[link] % LOG_SIZE] = aci;
+      txl_index[link][txl_count[link] % LOG_SIZE] = index;
+      txl_epoch[link][txl_count[link] % LOG_SIZE] = epoch;
+      txl_count[link]++;
+      return;
+    end
     if (tx_seen[aci][index] != 0)
       fail($sformatf("ACI %0d index %0d sent twice (link %0d)", aci, index, link));
     if (status_seen[aci][index] == 2)
@@ -579,7 +638,7 @@ module tbr_tb;
                      last_index[link][aci]));
     last_index[link][aci] = index;
     last_index_epoch[link][aci] = epoch;
-    if (txl_count[link] >= LOG_SIZE) fail("MPDU log overflow");
+    if (txl_count[link] - txl_done[link] >= LOG_SIZE) fail("MPDU log overflow");
     txl_aci[link][txl_count[link] % LOG_SIZE] = aci;
     txl_index[link][txl_count[link] % LOG_SIZE] = index;
     txl_epoch[link][txl_count[link] % LOG_SIZE] = epoch;
@@ -752,6 +811,10 @@ module tbr_tb;
       fail($sformatf("malformed status %016h", word));
       return;
     end
+    if (wrap_mode) begin
+      wrap_take_status(word);
+      return;
+    end
     if (index >= posted[aci]) begin
       fail($sformatf("status %016h for an index not posted", word));
       return;
@@ -771,6 +834,29 @@ module tbr_tb;
       sts_epoch[link][sts_count[link] % LOG_SIZE] = epoch;
       sts_count[link]++;
     end
+  endfunction
+
+  // Nothing is aborted in the wrap run, so each status is matched at once with the
+  // oldest unmatched MPDU of its link.
+  function automatic void wrap_take_status(logic [63:0] word);
+    int link = int'(word[59:58]);
+    int index = wrap_absolute(int'(word[24:9]), 65536);
+    logic [63:0] desc = wrap_desc(index);
+    if (word[63:60] != 4'd1 || word[57:56] != 2'd0 || index >= wrap_posted) begin
+      fail($sformatf("status %016h: not a sent status of a posted AC_BE index", word));
+      return;
+    end
+    if (word[55:52] != {1'b0, desc[49:46]} || word[51:40] != desc[61:50] ||
+        word[39:26] != desc[13:0] || word[25] != desc[62])
+      fail($sformatf("status %016h differs from descriptor %016h of index %0d", word, desc, index));
+    if (wrap_status[index % WRAP_SLOTS]) fail($sformatf("second status for index %0d", index));
+    wrap_status[index % WRAP_SLOTS] = 1'b1;
+    if (txl_done[link] >= txl_count[link] || txl_index[link][txl_done[link] % LOG_SIZE] != index)
+      fail($sformatf("link %0d: status for index %0d, transmitted next %0d", link, index,
+                     txl_done[link] < txl_count[link] ? txl_index[link][txl_done[link] % LOG_SIZE] : -1));
+    else
+      txl_done[link]++;
+    while (wrap_reported < wrap_posted && wrap_status[wrap_reported % WRAP_SLOTS]) wrap_reported++;
   endfunction
 
   // Matches each link's sent statuses with its transmitted MPDUs, in order, and checks
@@ -883,6 +969,7 @@ module tbr_tb;
     tx_valid_seen[link] = 1'b0;
     txvec_seen_valid[link] = 1'b0;
     last_status_cycle = core_cycle;
+    ppdu_end_cycle[link] = core_cycle;
   endfunction
 
   function automatic void phy_reset_models();
@@ -921,12 +1008,14 @@ module tbr_tb;
       if (phy_grace > 0) continue;
 
       // TXVECTOR
-      if (txvec_valid[l] && !txvec_seen_valid[l] && txvec_count[l] == 0) begin
+      if (txvec_valid[l] && !txvec_seen_valid[l] && (txvec_count[l] == 0 || txvec_count[l] == 4)) begin
         txvec_seen_valid[l] = 1'b1;
         txvec_offered[l] = core_cycle;
       end
       if (txvec_valid[l] && txvec_ready[l]) begin
-        if (txvec_count[l] == 0 || txvec_count[l] == 4) begin
+        if (!resp_active[l] && !txvec_first[l] && txvec_count[l] != 4)
+          fail($sformatf("link %0d: TXVECTOR word without _first outside a response", l));
+        if (txvec_count[l] == 0 || txvec_count[l] == 4 || (!resp_active[l] && txvec_first[l])) begin
           if (resp_active[l]) fail($sformatf("link %0d: TXVECTOR inside a response", l));
           if (expect_head[l] == expect_tail[l]) begin
             fail($sformatf("link %0d: TXVECTOR with no trigger to answer", l));
@@ -964,7 +1053,9 @@ module tbr_tb;
       if (psdu_active[l] && tx_ready[l]) psdu_ready_cycles[l]++;
       if (tx_valid[l] && tx_ready[l]) begin
         tx_words_total[l]++;
-        if (!resp_active[l] || txvec_count[l] != 4) begin
+        if (resp_active[l] && resp_may_abort[l] && tx_abort[l] && tx_last[l] && txvec_count[l] != 4) begin
+          ppdu_done(l, 1'b1);
+        end else if (!resp_active[l] || txvec_count[l] != 4) begin
           fail($sformatf("link %0d: PSDU word before the TXVECTOR", l));
         end else if (tx_abort[l]) begin
           if (!tx_last[l]) fail($sformatf("link %0d: abort without last", l));
@@ -1024,9 +1115,9 @@ module tbr_tb;
       rx_data[l] <= rx_words[rx_position[l]][31:0];
       tx_ready[l] <= phy_grace == 0 && (phy_mode == 0 || ($urandom % 10) < 7);
       case (phy_mode)
-        0, 1: txvec_ready[l] <= phy_grace == 0;
-        2: txvec_ready[l] <= phy_grace == 0 && ($urandom % 10) < 6;
-        default: txvec_ready[l] <= phy_grace == 0 && ($urandom % 16) == 0;
+        0, 1: txvec_ready[l] <= phy_grace == 0 && !txvec_hold[l];
+        2: txvec_ready[l] <= phy_grace == 0 && !txvec_hold[l] && ($urandom % 10) < 6;
+        default: txvec_ready[l] <= phy_grace == 0 && !txvec_hold[l] && ($urandom % 16) == 0;
       endcase
     end
   end
@@ -1048,6 +1139,8 @@ module tbr_tb;
           fail($sformatf("update %016h taken before the RESTART status", hq_upd_data));
         else if (hq_upd_data[63:60] == 4'd2)
           producer_taken[hq_upd_data[57:56]] = int'(hq_upd_data[15:0]);
+        if (wrap_mode && hq_upd_data[63:60] == 4'd2)
+          wrap_producer += int'(16'(hq_upd_data[15:0] - 16'(wrap_producer)));
       end
       if (hq_sts_valid && hq_sts_ready) take_status(hq_sts_data);
       if (core_grace > 0) core_grace--;
@@ -1103,6 +1196,8 @@ module tbr_tb;
   function automatic bit payload_row(int aci, logic [31:0] row);
     logic [63:0] word;
     logic [31:0] start;
+    if (wrap_mode)
+      return aci == 0 && row + 32'd16 > WRAP_PAYLOAD && row < WRAP_PAYLOAD + 32'(WRAP_PAYLOADS * 32);
     for (int i = 0; i < posted[aci]; i++) begin
       word = desc_word(aci, epoch_desc[aci][i]);
       start = word[45:14];
@@ -1130,7 +1225,15 @@ module tbr_tb;
         if (!axi_arid[3] && (first < params[aci] ||
                              last >= params[aci] + 32'(8 << params[4 + aci])))
           fail($sformatf("descriptor read %08h outside the ring of ACI %0d", first, aci));
-        else if (!axi_arid[3] && desc_check) begin
+        else if (!axi_arid[3] && wrap_mode) begin
+          // every entry read lies below the producer index, rounded up to a whole beat
+          for (int e = int'((first - params[aci]) >> 3); e <= int'((last - params[aci]) >> 3); e++) begin
+            if (((((wrap_producer + 1) & ~1) - 1 - e) % (1 << WRAP_RING_SIZE) + (1 << WRAP_RING_SIZE))
+                % (1 << WRAP_RING_SIZE) > WRAP_WINDOW + 1)
+              fail($sformatf("descriptor read %08h len %0d: entry %0d is not posted (producer index %0d)",
+                             first, axi_arlen, e, wrap_producer));
+          end
+        end else if (!axi_arid[3] && desc_check) begin
           entry = int'((first - params[aci]) >> 3);
           if (producer_taken[aci] == 0 ||
               (producer_taken[aci] <= (1 << params[4 + aci]) &&
@@ -1658,6 +1761,355 @@ module tbr_tb;
     end
   endtask
 
+  // TRIGGERS BUILT BY THE BENCH
+  // The directed runs below make their own Basic Triggers and expected records from
+  // the Length and Power rules of the interface note.
+  function automatic int rate_bits(int ru_index, int mcs, bit short_symbols);
+    int n_sd;
+    int bits [14] = '{1, 2, 2, 4, 4, 6, 6, 6, 8, 8, 10, 10, 12, 12};
+    int rate_num [14] = '{1, 1, 3, 1, 3, 2, 3, 5, 3, 5, 3, 5, 3, 5};
+    int rate_den [14] = '{2, 2, 4, 2, 4, 3, 4, 6, 4, 6, 4, 6, 4, 6};
+    if (ru_index <= 36) n_sd = short_symbols ? 6 : 24;
+    else if (ru_index <= 52) n_sd = short_symbols ? 12 : 48;
+    else if (ru_index <= 60) n_sd = short_symbols ? 24 : 102;
+    else if (ru_index <= 64) n_sd = short_symbols ? 60 : 234;
+    else if (ru_index <= 66) n_sd = short_symbols ? 120 : 468;
+    else if (ru_index == 67) n_sd = short_symbols ? 240 : 980;
+    else n_sd = short_symbols ? 492 : 1960;
+    return n_sd * bits[mcs] * rate_num[mcs] / rate_den[mcs];
+  endfunction
+
+  // Fills record with the answer to a trigger of one User Info, BCC, NSS 1, no PE
+  // disambiguity and a_init 4, on a link configured as the model configures it.
+  function automatic void plan_record(int record, int link, int ul_length, int gi_ltf,
+                                      int ru_index, int mcs, int duration, logic [47:0] ta,
+                                      logic [7:0] power, logic [7:0] headroom);
+    int t_ltf [3] = '{48, 80, 160};
+    int t_sym [3] = '{144, 144, 160};
+    int txtime = ((ul_length + 5) / 3) * 40 + 200;
+    int n_sym = (txtime - 200 - (200 + t_ltf[gi_ltf])) / t_sym[gi_ltf];
+    int n_dbps = rate_bits(ru_index, mcs, 1'b0);
+    int psdu_length = ((n_sym - 1) * n_dbps + n_dbps - 16 - 6) / 8;
+    logic [47:0] mac = 48'h02A0B0C00010 + 48'(link);
+    logic [47:0] bssid = 48'h02D0E0F00020 + 48'(link);
+    for (int w = 0; w < RECORD_WORDS; w++) records[record * RECORD_WORDS + w] = '0;
+    records[record * RECORD_WORDS + 0] = F_RESPOND;
+    records[record * RECORD_WORDS + 1] = 32'((ru_index << 1) | (mcs << 8) | (gi_ltf << 15));
+    records[record * RECORD_WORDS + 2] = 32'((n_sym & 16'hFFFF) | (ul_length << 16));
+    records[record * RECORD_WORDS + 3] = 32'(psdu_length);
+    records[record * RECORD_WORDS + 4] = {16'd0, headroom, power};
+    records[record * RECORD_WORDS + 5] = 32'(psdu_length);
+    records[record * RECORD_WORDS + 6] = 32'(duration - txtime / 10 - 16 > 0 ? duration - txtime / 10 - 16 : 0);
+    records[record * RECORD_WORDS + 7] = ta[31:0];
+    records[record * RECORD_WORDS + 8] = {16'd0, ta[47:32]};
+    records[record * RECORD_WORDS + 9] = 32'd7;
+    records[record * RECORD_WORDS + 10] = 32'hF;
+    records[record * RECORD_WORDS + 11] = 32'hF;
+    records[record * RECORD_WORDS + 14] = mac[31:0];
+    records[record * RECORD_WORDS + 15] = {16'd0, mac[47:32]};
+    records[record * RECORD_WORDS + 16] = bssid[31:0];
+    records[record * RECORD_WORDS + 17] = {16'd0, bssid[47:32]};
+  endfunction
+
+  // Writes a non-HT PSDU holding one Basic Trigger into rx_words at start and returns
+  // its word count. The AP Tx Power field is 40 (20 dBm) and the target is full power.
+  function automatic int trigger_words(int start, int aid, int ul_length, int gi_ltf,
+                                       int ru_index, int mcs, int duration, logic [47:0] ra,
+                                       logic [47:0] ta);
+    logic [7:0] frame [40];
+    logic [63:0] common = {27'd0, 1'b0, 2'd0, 6'd40, 1'b0, 1'b0, 3'd0, 1'b0, 2'(gi_ltf), 4'd0,
+                           12'(ul_length), 4'd0};
+    logic [47:0] user = {2'd0, 1'b0, 3'd7, 2'd0, 1'b0, 7'd127, 3'd0, 3'd0, 1'b0, 4'(mcs), 1'b0,
+                         8'(ru_index << 1), 12'(aid)};
+    logic [31:0] c = 32'hFFFF_FFFF;
+    int length = 34;
+    frame[0] = 8'h24;
+    frame[1] = 8'h00;
+    frame[2] = 8'(duration);
+    frame[3] = 8'(duration >> 8);
+    for (int i = 0; i < 6; i++) begin
+      frame[4 + i] = ra[i * 8 +: 8];
+      frame[10 + i] = ta[i * 8 +: 8];
+      frame[24 + i] = user[i * 8 +: 8];
+    end
+    for (int i = 0; i < 8; i++) frame[16 + i] = common[i * 8 +: 8];
+
+    // FCS
+    for (int i = 0; i < length - 4; i++) begin
+      c = c ^ {24'd0, frame[i]};
+      for (int b = 0; b < 8; b++) c = c[0] ? (c >> 1) ^ 32'hEDB8_8320 : c >> 1;
+    end
+    c = ~c;
+    for (int i = 0; i < 4; i++) frame[length - 4 + i] = c[i * 8 +: 8];
+
+    // RXVECTOR (non-HT, -60 dBm), then the words
+    rx_words[start] = {1'b1, 1'b0, 2'd0, 16'd0, 8'hC4, 8'd0};
+    for (int w = 0; w < (length + 3) / 4; w++) begin
+      logic [31:0] data = '0;
+      for (int b = 0; b < 4; b++) if (w * 4 + b < length) data[b * 8 +: 8] = frame[w * 4 + b];
+      if (w == (length + 3) / 4 - 1) rx_words[start + 1 + w] = {1'b0, 1'b1, 2'(length % 4), data};
+      else rx_words[start + 1 + w] = {4'd0, data};
+    end
+    return 1 + (length + 3) / 4;
+  endfunction
+
+  function automatic void register_write(logic [7:0] address, logic [31:0] value);
+    ring_request(1'b1, address, value, value);
+  endfunction
+
+  function automatic bit link_free(int link);
+    return !resp_active[link] && !rx_busy[link] && rxq_head[link] == rxq_tail[link] &&
+           expect_head[link] == expect_tail[link] && core_cycle - ppdu_end_cycle[link] > 300;
+  endfunction
+
+  // DIRECTED: TXVECTOR HELD BY THE PHY
+  // Each link answers the last trigger it answered in the case while its PHY holds
+  // _txvec_ready low. Three more triggers arrive back to back during the hold and
+  // must be ignored. A LINK_POWER write answered during the hold must leave the
+  // held TXVECTOR as planned and set the power of the next response.
+  function automatic bit last_answered(int link, output int record, output int start,
+                                       output int count);
+    logic [127:0] step;
+    bit found = 1'b0;
+    for (int pc = 0; pc < STEP_WORDS && steps[pc][127:120] != OP_END; pc++) begin
+      step = steps[pc];
+      if (step[127:120] == OP_RX && int'(step[97:96]) == link && step[63:32] != 32'hFFFF_FFFF &&
+          (record_word(int'(step[63:32]), 0) & F_RESPOND) != 0) begin
+        record = int'(step[63:32]);
+        start = int'(step[95:64]);
+        count = int'(step[31:0]);
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  // a copy without the outcome that depended on the case's queue state
+  function automatic void copy_record(int from, int to, int flags);
+    for (int w = 0; w < RECORD_WORDS; w++)
+      records[to * RECORD_WORDS + w] = records[from * RECORD_WORDS + w];
+    records[to * RECORD_WORDS] = flags;
+    records[to * RECORD_WORDS + 11] = 32'hF;
+  endfunction
+
+  // self-test: +hold_fault=power expects the old power after the write, and
+  // +hold_fault=ignored expects an answer to the ignored triggers
+  task automatic txvector_hold_case();
+    int record [3];
+    int start [3];
+    int count [3];
+    logic [7:0] power [3];
+    realtime begun;
+    string fault = "";
+    if ($value$plusargs("hold_fault=%s", fault))
+      $display("self-test: the held TXVECTOR case expects the wrong %s", fault);
+    wait_idle(40000);
+    for (int l = 0; l < 3; l++) begin
+      if (!last_answered(l, record[l], start[l], count[l])) begin
+        fail($sformatf("case has no answered trigger on link %0d", l));
+        return;
+      end
+    end
+
+    // a trigger on every link, TXVECTOR held
+    for (int l = 0; l < 3; l++) begin
+      txvec_hold[l] = 1'b1;
+      copy_record(record[l], OWN_RECORD + l, F_RESPOND);
+      rx_push(l, start[l], count[l], OWN_RECORD + l);
+    end
+    begun = $realtime;
+    while (!(txvec_seen_valid[0] && txvec_seen_valid[1] && txvec_seen_valid[2]) &&
+           $realtime - begun < 10000.0)
+      @(posedge clk_phy);
+    for (int l = 0; l < 3; l++)
+      if (!txvec_seen_valid[l]) fail($sformatf("link %0d offered no TXVECTOR", l));
+
+    // three triggers back to back on every link, all ignored
+    for (int l = 0; l < 3; l++) begin
+      copy_record(record[l], OWN_RECORD + 3 + l, fault == "ignored" ? F_RESPOND : 0);
+      repeat (3) rx_push(l, start[l], count[l], OWN_RECORD + 3 + l);
+    end
+    begun = $realtime;
+    while ((rx_busy[0] || rx_busy[1] || rx_busy[2] || rxq_head[0] != rxq_tail[0] ||
+            rxq_head[1] != rxq_tail[1] || rxq_head[2] != rxq_tail[2]) && $realtime - begun < 10000.0)
+      @(posedge clk_phy);
+
+    // LINK_POWER with maximum and minimum equal, so the next power is that value
+    for (int l = 0; l < 3; l++) begin
+      power[l] = (record_word(record[l], 4)[7:0] == 8'd7) ? 8'd9 : 8'd7;
+      register_write(8'(8'h15 + 8 * l), {16'd0, power[l], power[l]});
+    end
+    wait_ring(20000);
+    wait_ns(2000);
+    for (int l = 0; l < 3; l++) begin
+      if (!txvec_valid[l] || !txvec_first[l]) fail($sformatf("link %0d: TXVECTOR not held", l));
+      txvec_hold[l] = 1'b0;
+    end
+    wait_idle(40000);
+
+    // the next response takes the new power
+    for (int l = 0; l < 3; l++) begin
+      copy_record(record[l], OWN_RECORD + 6 + l, F_RESPOND);
+      if (fault != "power") records[(OWN_RECORD + 6 + l) * RECORD_WORDS + 4] = {16'd0, 8'd0, power[l]};
+      rx_push(l, start[l], count[l], OWN_RECORD + 6 + l);
+    end
+    wait_idle(40000);
+  endtask
+
+  // Links as the model configures them, the AC_BE ring of the wrap run and small
+  // rings for the other ACs.
+  task automatic configure_links();
+    params[0] = WRAP_RING;
+    params[4] = WRAP_RING_SIZE;
+    for (int a = 1; a < 4; a++) begin
+      params[a] = WRAP_RING + 32'(a * 32'h1000);
+      params[4 + a] = 4;
+    end
+    while (restarts_seen < 1 || restart_pending) @(posedge clk_core);
+    for (int l = 0; l < 3; l++) begin
+      logic [47:0] mac = 48'h02A0B0C00010 + 48'(l);
+      logic [47:0] bssid = 48'h02D0E0F00020 + 48'(l);
+      register_write(8'(8'h10 + 8 * l), 32'(12'h101 + 17 * l));
+      register_write(8'(8'h11 + 8 * l), mac[31:0]);
+      register_write(8'(8'h12 + 8 * l), {16'd0, mac[47:32]});
+      register_write(8'(8'h13 + 8 * l), bssid[31:0]);
+      register_write(8'(8'h14 + 8 * l), {16'd0, bssid[47:32]});
+    end
+    for (int a = 0; a < 4; a++) begin
+      register_write(8'(8'h30 + 2 * a), params[a]);
+      register_write(8'(8'h31 + 2 * a), params[4 + a]);
+    end
+    register_write(8'h01, 32'h7);
+    wait_ring(200000);
+  endtask
+
+  // DIRECTED: TXVECTOR HELD ACROSS A CLK_CORE RESET
+  // Every PHY holds the first TXVECTOR word of a response through a clk_core reset.
+  // What becomes of that response is free, but the next trigger on each link must
+  // get a whole TXVECTOR, framed from its first word.
+  task automatic txvector_reset_case();
+    int start [3];
+    int count [3];
+    realtime begun;
+    logic [47:0] ta = 48'h02112233440A;
+    configure_links();
+    for (int l = 0; l < 3; l++) begin
+      start[l] = 32 * l;
+      count[l] = trigger_words(start[l], 12'h101 + 17 * l, 300, 0, 61, 7, 3000,
+                               48'h02A0B0C00010 + 48'(l), ta);
+      plan_record(OWN_RECORD + l, l, 300, 0, 61, 7, 3000, ta, 8'd20, 8'd0);
+    end
+
+    // a plain response on every link
+    for (int l = 0; l < 3; l++) rx_push(l, start[l], count[l], OWN_RECORD + l);
+    wait_idle(40000);
+
+    // hold, reset, release
+    for (int l = 0; l < 3; l++) begin
+      txvec_hold[l] = 1'b1;
+      rx_push(l, start[l], count[l], OWN_RECORD + l);
+    end
+    begun = $realtime;
+    while (!(txvec_seen_valid[0] && txvec_seen_valid[1] && txvec_seen_valid[2]) &&
+           $realtime - begun < 10000.0)
+      @(posedge clk_phy);
+    pulse(0, 6, 300, 1'b0);
+    begun = $realtime;
+    while ((restarts_seen < restarts_expected || restart_pending) && $realtime - begun < 20000.0)
+      @(posedge clk_core);
+    wait_ns(2000);
+    for (int l = 0; l < 3; l++) txvec_hold[l] = 1'b0;
+
+    // an abandoned response may keep a part of its TXVECTOR
+    wait_ns(5000);
+    for (int l = 0; l < 3; l++) begin
+      if (resp_active[l] && resp_may_abort[l] && txvec_count[l] < 4) begin
+        resp_active[l] = 1'b0;
+        txvec_seen_valid[l] = 1'b0;
+      end
+    end
+    wait_idle(40000);
+
+    // the next response
+    for (int l = 0; l < 3; l++) rx_push(l, start[l], count[l], OWN_RECORD + l);
+    wait_idle(40000);
+    for (int l = 0; l < 3; l++) rx_push(l, start[l], count[l], OWN_RECORD + l);
+    wait_idle(40000);
+  endtask
+
+  // DIRECTED: RING INDEX WRAP
+  function automatic void wrap_post();
+    int count = 0;
+    if (wrap_posted - wrap_reported > WRAP_WINDOW - WRAP_BATCH) return;
+    while (count < WRAP_BATCH && wrap_posted < WRAP_MPDUS) begin
+      if (wrap_posted >= WRAP_SLOTS && !wrap_status[wrap_posted % WRAP_SLOTS])
+        fail($sformatf("index %0d reposted over an unreported one", wrap_posted));
+      wrap_sent[wrap_posted % WRAP_SLOTS] = 1'b0;
+      wrap_status[wrap_posted % WRAP_SLOTS] = 1'b0;
+      ring_entry(0, wrap_posted, wrap_desc(wrap_posted));
+      wrap_posted++;
+      count++;
+    end
+    if (count > 0) upd_push({4'd2, 2'b00, 2'd0, 40'd0, 16'(wrap_posted)});
+  endfunction
+
+  task automatic wrap_case();
+    int start [3];
+    int count [3];
+    int triggers = 0;
+    int reported_before = 0;
+    longint progress_at = 0;
+    longint row_wrap_at = -1;
+    longint index_wrap_at = -1;
+    logic [47:0] ta = 48'h02112233440A;
+
+    // payload bytes, ring and registers
+    for (int i = 0; i < WRAP_PAYLOADS * 32; i++)
+      mem[(WRAP_PAYLOAD + 32'(i)) >> 4][(i % 16) * 8 +: 8] = 8'($urandom);
+    configure_links();
+    tid_update(0, 200000);
+    tid_update(3, 3000);
+
+    // one trigger per link, each answered by a PSDU of 29,978 bytes (RU 242, MCS 7)
+    for (int l = 0; l < 3; l++) begin
+      start[l] = 32 * l;
+      count[l] = trigger_words(start[l], 12'h101 + 17 * l, 2230, 0, 61, 7, 30000,
+                               48'h02A0B0C00010 + 48'(l), ta);
+      plan_record(OWN_RECORD + l, l, 2230, 0, 61, 7, 30000, ta, 8'd20, 8'd0);
+    end
+
+    // triggers on every free link until all MPDUs are reported
+    while (wrap_reported < WRAP_MPDUS) begin
+      @(negedge clk_core);
+      wrap_post();
+      for (int l = 0; l < 3; l++) begin
+        if (wrap_posted > txl_count[0] + txl_count[1] + txl_count[2] && link_free(l)) begin
+          rx_push(l, start[l], count[l], OWN_RECORD + l);
+          triggers++;
+        end
+      end
+      if (row_wrap_at < 0 && wrap_reported >= 32768) row_wrap_at = core_cycle;
+      if (index_wrap_at < 0 && wrap_reported >= 65536) index_wrap_at = core_cycle;
+      if (wrap_reported != reported_before) begin
+        reported_before = wrap_reported;
+        progress_at = core_cycle;
+      end else if (core_cycle - progress_at > 50000) begin
+        fail($sformatf("no status for 50,000 cycles: index %0d of %0d posted is the first unreported",
+                       wrap_reported, wrap_posted));
+      end
+      if (errors > 0) break;
+    end
+    wait_idle(100000);
+    for (int l = 0; l < 3; l++) begin
+      if (txl_done[l] != txl_count[l])
+        fail($sformatf("link %0d: %0d MPDUs transmitted without a status", l, txl_count[l] - txl_done[l]));
+    end
+    if (wrap_reported != WRAP_MPDUS)
+      fail($sformatf("%0d of %0d MPDUs reported", wrap_reported, WRAP_MPDUS));
+    $display("wrap: %0d MPDUs on AC_BE in %0d responses, sent on links 0 to 2: %0d %0d %0d; rows wrapped by cycle %0d, ring index by cycle %0d",
+             wrap_reported, triggers, txl_count[0], txl_count[1], txl_count[2], row_wrap_at, index_wrap_at);
+  endtask
+
   // MAIN
   initial begin
     string folder;
@@ -1668,12 +2120,18 @@ module tbr_tb;
     for (int i = 0; i < STEP_WORDS; i++) steps[i] = {OP_END, 120'd0};
     for (int i = 0; i < 16; i++) params[i] = '0;
     for (int i = 0; i < MEM_WORDS; i++) mem[i] = '0;
-    $readmemh({folder, "steps.hex"}, steps);
-    $readmemh({folder, "rx.hex"}, rx_words);
-    $readmemh({folder, "records.hex"}, records);
-    $readmemh({folder, "descs.hex"}, descs);
-    $readmemh({folder, "params.hex"}, params);
-    $readmemh({folder, "memory.hex"}, mem);
+    wrap_mode = test_name == "wrap";
+    if (wrap_mode || test_name == "txvector_reset") begin
+      params[12] = 32'd65536;
+      params[13] = 32'd2000;
+    end else begin
+      $readmemh({folder, "steps.hex"}, steps);
+      $readmemh({folder, "rx.hex"}, rx_words);
+      $readmemh({folder, "records.hex"}, records);
+      $readmemh({folder, "descs.hex"}, descs);
+      $readmemh({folder, "params.hex"}, params);
+      $readmemh({folder, "memory.hex"}, mem);
+    end
     if (params[13] == 0) begin
       $display("BENCH FAIL case %s not found", test_name);
       $error("no case files");
@@ -1745,7 +2203,14 @@ module tbr_tb;
     core_down = 1'b0;
     #300;
 
-    run_steps();
+    if (wrap_mode) begin
+      wrap_case();
+    end else if (test_name == "txvector_reset") begin
+      txvector_reset_case();
+    end else begin
+      run_steps();
+      if (test_name == "exact_fit") txvector_hold_case();
+    end
     wait_idle(40000);
     if (restarts_seen != restarts_expected)
       fail($sformatf("%0d RESTART statuses for %0d resets", restarts_seen, restarts_expected));
