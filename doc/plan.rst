@@ -329,3 +329,49 @@ the synthesised area at 53%.
 The start threshold of the transmit FIFO is half its depth, 4 words at depth 8.
 The builder writes one word per core cycle, 3.2 times the PHY's rate, so a stall
 of up to about 12 core cycles is covered once the threshold is reached.
+
+Synthesised size per unit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow synthesises the block flat, so its netlist has no unit boundaries to
+count by. ``make unit-size`` runs the flow's own synthesis again with the
+hierarchy kept: the same slang front end, the same ``SYNTH_ARGS``
+(``-noabc -nofsm -nordff``) and the same LVT cells, then Yosys's statistics
+per module with each unit's submodules added in. The table below was written
+by that target (scripts/analysis/unit_size.tcl and
+scripts/analysis/unit_size.py) on the frozen RTL. Cells are standard cells,
+without the eight macros. The last column gives the flops of the flat netlist,
+which keep their RTL names and so can be given to units, where its logic cells
+cannot.
+
+=================== ============= ================= ===== ====== ===========
+unit                planned cells synthesised cells ratio flops  flops, flat
+=================== ============= ================= ===== ====== ===========
+``tbr_lane`` x3     34,500        60,494            1.8   8,508  8,316
+``prefetch``        5,000         14,715            2.9   1,862  1,862
+``desc_read``       1,500         5,795             3.9   852    714
+``stage_xbar``      3,000         4,937             1.6   888    888
+``ring_node``       2,000         4,365             2.2   629    629
+``config_core``     500           2,390             4.8   525    497
+``host_port``       500           602               1.2   109    97
+``ac_select``       1,500         508               0.3   64     64
+``reset_ctrl``      100           246               2.5   61     61
+top level and gates --            38                --    7      7
+total               48,600        94,090            1.9   13,505 13,135
+=================== ============= ================= ===== ====== ===========
+
+The flat netlist of the same RTL and settings has 84,768 standard cells
+(84,776 with the macros, in the flow's own synthesis report), against 94,090
+with the hierarchy kept. The 9,322 cells between them are logic that flat
+synthesis removes or shares across unit boundaries. Part of it shows in the
+flops: 370 of them are kept only with the hierarchy (192 in the lanes, 138 in
+``desc_read``, 28 in ``config_core`` and 12 in ``host_port``), because flat
+synthesis finds their outputs unread or constant. The per-unit figures therefore run
+high, and in total they are 11% above the flat count.
+
+The count lies mainly in the lanes: about 20,000 cells each, 1.8 times the
+plan, and 64% of the block. ``prefetch`` is 2.9 times its estimate,
+``desc_read`` 3.9 times and ``config_core`` 4.8 times, while ``ac_select``
+comes in at a third of its estimate. The netlist that runs r03 to r07 were
+built from had 84,845 cells. It was synthesised with ``-noabc`` alone, before
+``-nofsm -nordff`` kept the state machines in their RTL encoding.
