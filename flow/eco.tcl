@@ -1,18 +1,21 @@
 # ECO ON THE ROUTED DATABASE
 # A stage of its own between detailed routing and the final report. It reads
-# the router's database with its fill cells (5_3_fillcell.odb), extracts it,
-# and times it with the extracted parasitics read for each corner: setup at
-# the slow corner and hold at the fast one. What is left is mended in place:
-#   - setup and hold misses by repair_timing, with only new and resized cells
-#     moving in legalisation;
-#   - the detailed router's leftover markers (5_route_drc.rpt) by routing
-#     their nets again.
-# The nets of every added, resized or moved cell and of every marker lose
-# their wires, global routing is redone for them alone, and the detailed
-# router routes them. Without misses or markers, or with ECO_MEND = 0 (see
-# MENDING below), the database passes through unchanged. The stage writes
-# 5_route.odb, which the final report reads, and its own report, 5_eco.rpt.
-# It starts again from 5_3_fillcell.odb each time.
+# the router's database with its fill cells (5_3_fillcell.odb), extracts it
+# (the routing mend reads the SPEF of an earlier pass instead), and times it
+# with the parasitics read for each corner: setup at the slow corner and hold
+# at the fast one. What is left is mended in place,
+# as ECO_MEND (see MENDING below) allows:
+#   - setup misses and max-slew pins by threshold-voltage swaps, which keep
+#     every wire;
+#   - then, what the swaps leave, by repair_design and repair_timing with
+#     only new and resized cells moving in legalisation, and the detailed
+#     router's leftover markers (5_route_drc.rpt), by routing again only the
+#     nets whose pins changed or that carry a marker.
+# Without misses or markers, or with ECO_MEND = 0, the database passes
+# through unchanged. The stage writes 5_route.odb, which the final report
+# reads, and its own report, 5_eco.rpt. It starts again from
+# 5_3_fillcell.odb each time. RESULTS_DIR and REPORTS_DIR may point at a copy
+# of the run's files.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -40,6 +43,12 @@ proc eco_note {text} {
   puts "ECO: $text"
 }
 
+proc eco_list {label names} {
+  foreach name $names {
+    eco_note "  $label $name"
+  }
+}
+
 proc eco_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -53,6 +62,18 @@ proc eco_timing {label} {
   set hold [worst_slack -min]
   eco_note [format "%-8s setup %.1f ps  hold %.1f ps" $label $setup $hold]
   return [list $setup $hold]
+}
+
+# Pins over the Liberty max transition, both corners.
+proc eco_slew {label} {
+  set file $::env(REPORTS_DIR)/5_eco_slew_$label.rpt
+  report_check_types -max_slew -violators > $file
+  set f [open $file]
+  set pins [regexp -all -inline -line {^\S+.*\(VIOLATED\)$} [read $f]]
+  close $f
+  eco_note [format "%-8s max-slew pins: %d" $label [llength $pins]]
+  eco_list slew $pins
+  return $pins
 }
 
 # MARKERS LEFT BY THE ROUTER
@@ -79,71 +100,419 @@ while {[gets $f line] >= 0} {
 close $f
 eco_note "router markers: $markers, on [dict size $marker_nets] signal nets"
 
+# Extraction rewrites every wire in memory and drops the router's patches
+# (on r07 all 156,033 of them, on 58,871 nets), and a detailed route after it
+# would have to redo them everywhere. The routing mend therefore reads the
+# SPEF that an earlier pass of this stage wrote from the same database.
 define_process_corner -ext_model_index 0 X
-eco_extract $spef
+if {$::env(ECO_MEND) == 2} {
+  set odb $::env(RESULTS_DIR)/5_3_fillcell.odb
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $odb]} {
+    error "ECO: ECO_MEND = 2 reads $spef of this database; run the stage with ECO_MEND = 0 or 1 first"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  eco_extract $spef
+}
 lassign [eco_timing routed] setup hold
+set slew_pins [eco_slew routed]
 
-set margin $::env(HOLD_SLACK_MARGIN)
-set repair_timing [expr {$setup < 0 || $hold < 0}]
-if {!$repair_timing && $markers == 0} {
+if {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && $markers == 0} {
   eco_note "nothing to mend: the database passes through"
   close $out
   exit
 }
 
 # MENDING
-# ECO_MEND = 0 reports and passes the database through unmended. On run r07
-# the mend's detailed route did not keep the routed nets: it assigned tracks
-# to every net and its first pass reached 10% in 4.5 minutes at 22.7 GB, as a
-# whole route does, so it would have taken about three hours.
+# ECO_MEND = 0 reports and passes the database through unmended.
+# ECO_MEND = 1 mends by threshold-voltage swaps alone (see below), which
+# leave every wire as the router drew it.
+# ECO_MEND = 2 swaps as well, then repairs what is left with buffers and
+# routes the nets it touched (see BUFFERS AND ROUTING).
 if {$::env(ECO_MEND) == 0} {
   eco_note "not mended (ECO_MEND = 0): the database passes through with the misses above"
   close $out
   exit
 }
 
+# THRESHOLD-VOLTAGE SWAPS
+# The kit's R, L and SL twins of a cell differ only in their implant layers,
+# so a swap keeps every pin and every wire. A twin is taken only where its
+# size, pins and routing obstructions are the same as the cell's. A slew pin
+# gets its driver's faster twin, and setup the single swap on the worst path
+# that gains the most, one at a time. No swap may take hold below zero, or
+# below the routed hold if that was already negative. DONT_USE_CELLS does
+# not apply, since every cell keeps its function and footprint.
+proc routing_shapes {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+proc faster_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> base vt]} {
+    return NULL
+  }
+  set master [[ord::get_db] findMaster $base[dict get {R L L SL} $vt]]
+  if {$master eq "NULL" || [routing_shapes $master] ne [routing_shapes [$inst getMaster]]} {
+    return NULL
+  }
+  return $master
+}
+
+# Each swapped cell's first and last master.
+set swaps [dict create]
+proc swap_cell {inst master} {
+  set name [$inst getName]
+  set first [[$inst getMaster] getName]
+  if {[dict exists $::swaps $name]} {
+    set first [lindex [dict get $::swaps $name] 0]
+  }
+  $inst swapMaster $master
+  if {$first eq [$master getName]} {
+    dict unset ::swaps $name
+  } else {
+    dict set ::swaps $name [list $first [$master getName]]
+  }
+}
+
+set hold_floor [expr {min(0.0, $hold)}]
+
+# Slew pins: the driver's faster twin, up to two steps.
+foreach round {1 2} {
+  if {[llength $slew_pins] == 0} {
+    break
+  }
+  set round_swaps {}
+  set drivers {}
+  foreach line $slew_pins {
+    regexp {^(\S+)} $line -> name
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "ECO: slew pin $name not found"
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      eco_note "slew pin $name: no single driving cell, left"
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {[$inst getName] in $drivers} {
+      continue
+    }
+    lappend drivers [$inst getName]
+    set master [faster_twin $inst]
+    if {$master eq "NULL"} {
+      eco_note "slew pin $name: driver [$inst getName] has no faster twin, left"
+      continue
+    }
+    lappend round_swaps [list $inst [$inst getMaster]]
+    swap_cell $inst $master
+  }
+  if {[worst_slack -min] < $hold_floor} {
+    foreach swap $round_swaps {
+      swap_cell {*}$swap
+    }
+    eco_note "slew swaps of round $round taken back: they broke hold"
+    break
+  }
+  set slew_pins [eco_slew swap$round]
+}
+
+# Setup: one swap at a time on the worst path. Only the path's gates are
+# taken, from its end back to the launching register or port, so that
+# registers and the clock tree keep their cells.
+proc worst_path_gates {} {
+  set worst NULL
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1] {
+    if {$worst eq "NULL" || [$path_end slack] < [$worst slack]} {
+      set worst $path_end
+    }
+  }
+  set gates [dict create]
+  set first 1
+  foreach pin [[$worst path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      if {$first} {
+        set first 0
+        continue
+      }
+      break
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set net [$iterm getNet]
+    set register [expr {[$master isSequential] || [$master isBlock]}]
+    if {!$first && ($register || ($net ne "NULL" && [$net getSigType] eq "CLOCK"))} {
+      break
+    }
+    set first 0
+    if {!$register} {
+      dict set gates [$inst getName] $inst
+    }
+  }
+  return $gates
+}
+
+set setup_swaps 0
+while {[worst_slack -max] < 0 && $setup_swaps < 20} {
+  set candidates [worst_path_gates]
+  set best NULL
+  set best_slack [worst_slack -max]
+  dict for {name inst} $candidates {
+    set master [faster_twin $inst]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    set slack [worst_slack -max]
+    if {$slack > $best_slack && [worst_slack -min] >= $hold_floor} {
+      set best $inst
+      set best_slack $slack
+    }
+    $inst swapMaster $old
+  }
+  if {$best eq "NULL"} {
+    break
+  }
+  swap_cell $best [faster_twin $best]
+  incr setup_swaps
+}
+
+eco_note "cells swapped: [dict size $swaps]"
+dict for {name change} $swaps {
+  eco_note "  swapped $name [lindex $change 0] -> [lindex $change 1]"
+}
+lassign [eco_timing swapped] setup hold
+set slew_pins [eco_slew swapped]
+
+set mended [expr {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && $markers == 0}]
+
+# The swaps go into the router's own database, which still holds its
+# patches, and the wires on every swapped cell's pins are compared.
+if {$::env(ECO_MEND) == 1} {
+  set router_db [odb::dbDatabase_create]
+  odb::read_db $router_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+  set router_block [[$router_db getChip] getBlock]
+  set unchanged 0
+  dict for {name change} $swaps {
+    set inst [$router_block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $change 0]} {
+      error "ECO: $name is not [lindex $change 0] in the router's database"
+    }
+    set wires {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend wires $net [[$net getWire] count]
+      }
+    }
+    if {![$inst swapMaster [$router_db findMaster [lindex $change 1]]]} {
+      error "ECO: $name could not take [lindex $change 1]"
+    }
+    foreach {net count} $wires {
+      if {[$net getWire] eq "NULL" || [[$net getWire] count] != $count} {
+        error "ECO: the wire of [$net getName] changed with the swap of $name"
+      }
+      incr unchanged
+    }
+  }
+  odb::write_db $router_db $::env(RESULTS_DIR)/5_route.odb
+  eco_note "cells added: 0, resized: [dict size $swaps], moved: 0"
+  eco_note "nets routed again: 0 ($unchanged wires on the swapped cells' pins are unchanged)"
+  eco_note "router markers after the ECO: $markers (no wire changed)"
+  close $out
+  exit
+}
+if {$mended} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  eco_note "cells added: 0, resized: [dict size $swaps], moved: 0"
+  eco_note "nets routed again: 0"
+  eco_note "router markers after the ECO: $markers (no wire changed)"
+  close $out
+  exit
+}
+
+# BUFFERS AND ROUTING
+# Only with ECO_MEND = 2. The database in memory is still the router's, since
+# nothing was extracted in this session. Note that in a fresh session the
+# detailed router takes the whole block however few nets lost their wires:
+# on r07 with six such nets it found access points for every instance
+# (22 minutes at 4 threads), assigned tracks to every guide (726,194 wires,
+# as in the full route) and passed 13.9 GB in its first pass over all tiles
+# before 10% of it was done. That is more than the stage may take beside
+# another route.
+
 # SNAPSHOT
-# Every instance's master and place, so that changed cells can be found.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] \
-    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Every net's pins and wire as the router left it and, once the fill is out,
+# every instance's master and place, so that changed cells, changed nets and
+# any net the router touches beyond them can be named afterwards.
+proc wire_shape {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shape {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $op \
+      $odb::dbWireDecoder_PATH { lappend shape [[$decoder getLayer] getName] } \
+      $odb::dbWireDecoder_JUNCTION { lappend shape [[$decoder getLayer] getName] } \
+      $odb::dbWireDecoder_POINT { lappend shape [$decoder getPoint] } \
+      $odb::dbWireDecoder_POINT_EXT { lappend shape [$decoder getPoint_ext] } \
+      $odb::dbWireDecoder_TECH_VIA { lappend shape [[$decoder getTechVia] getName] } \
+      $odb::dbWireDecoder_VIA { lappend shape [[$decoder getVia] getName] } \
+      $odb::dbWireDecoder_RECT { lappend shape patch }
+  }
+  return [lsort $shape]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set pins_before [dict create]
+set wires_before [dict create]
+foreach net [signal_nets] {
+  dict set pins_before [$net getName] [net_pins $net]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set wires_before [$net getName] [wire_shape $wire]
+  }
 }
 
 remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 global_route -start_incremental
 
-if {$repair_timing} {
-  # Cells already placed are locked through legalisation, so that only new
-  # and resized cells move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  repair_timing -setup -hold -hold_margin $margin -verbose
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+# REPAIR
+# Cells already placed are locked through legalisation, so that only new
+# and resized cells move. Slew goes first: repair_design takes the routes of
+# changed nets from the incremental global route, and fails (RSZ-0074) on a
+# net that repair_timing has changed and global routing has not yet redone.
+# Buffer removal is left out because it would join nets the router has
+# already wired. The flow's hold margin is for estimated parasitics: on the
+# extracted ones only a negative hold slack is repaired, with no margin
+# (on r07 the margin alone brought 353 hold buffers).
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+if {[llength $slew_pins] > 0} {
+  repair_design -verbose
+}
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -skip_buffer_removal -verbose
+}
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 0 -skip_buffer_removal -verbose
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
-# NETS TO ROUTE AGAIN
-set dirty $marker_nets
-set changed 0
+# CHANGED CELLS
+set added {}
+set resized {}
+set moved {}
+set removed {}
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  set master [[$inst getMaster] getName]
+  set place [list {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    lappend added "$name $master"
+  } else {
+    set old [dict get $cells_before $name]
+    set old_place [lrange $old 1 end]
+    if {[lindex $old 0] ne $master} {
+      lappend resized "$name [lindex $old 0] -> $master"
+    }
+    if {$old_place ne $place} {
+      lappend moved "$name $old_place -> $place"
+    }
+    if {$old_place eq $place && [routing_shapes [[ord::get_db] findMaster [lindex $old 0]]]
+        eq [routing_shapes [$inst getMaster]]} {
+      continue
+    }
+  }
+  dict set touched $name 1
+}
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+eco_note "cells added: [llength $added]"
+eco_list added $added
+eco_note "cells resized: [llength $resized]"
+eco_list resized $resized
+eco_note "cells moved: [llength $moved]"
+eco_list moved $moved
+eco_note "cells removed: [llength $removed]"
+eco_list removed $removed
+
+# NETS TO ROUTE AGAIN
+# A net is routed again if it is new, if its pins changed, if one of its
+# cells was added, moved or given other pin shapes, or if it carries a
+# marker.
+set dirty $marker_nets
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set dirty $name 1
     continue
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[dict exists $touched [[$iterm getInst] getName]]} {
+      dict set dirty $name 1
+      break
     }
   }
 }
@@ -155,11 +524,33 @@ foreach name [dict keys $dirty] {
     incr destroyed
   }
 }
-eco_note "cells added, resized or moved: $changed; nets routed again: [dict size $dirty] ($destroyed had wires)"
+eco_note "nets routed again: [dict size $dirty] ($destroyed still had wires)"
+eco_list net [lsort [dict keys $dirty]]
 
+# ROUTING
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# The router may rip up neighbours of the changed nets to clear a marker.
+set unwired {}
+set rewired {}
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {[dict exists $dirty $name] || ![dict exists $wires_before $name]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    lappend unwired $name
+  } elseif {[wire_shape $wire] ne [dict get $wires_before $name]} {
+    lappend rewired $name
+  }
+}
+eco_note "other nets the router changed: [llength $rewired], left without wires: [llength $unwired]"
+eco_list rewired $rewired
+eco_list unwired $unwired
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -169,7 +560,8 @@ set left [regexp -all {violation type:} [read $f]]
 close $f
 eco_note "router markers after the ECO: $left"
 
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract $spef
 eco_timing mended
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+eco_slew mended
 close $out
