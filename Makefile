@@ -97,7 +97,38 @@ early:
 # leaves.
 ci:
 	$(MAKE) --keep-going function four-state four-state-rejects flow-ci early check-floorplan check-floorplan-rejects \
-		check-corridors-rejects
+		check-corridors-rejects bench-wrap bench-own-rejects
+
+# OWN BENCH RUNS
+# These runs do not fit the sign-off bench, which takes twelve runs of 40 s in
+# all: the ring index wrap (about 10 s) and a TXVECTOR held through a clk_core
+# reset. The second fails on the current RTL and is kept out of CI as a listed
+# miss (signoff/pending).
+OWN_BENCH ?= build/bench_own
+
+.PHONY: bench-wrap bench-txvector-reset bench-own-rejects
+
+bench-wrap:
+	tb/run_bench.sh $(OWN_BENCH) wrap
+
+bench-txvector-reset:
+	tb/run_bench.sh $(OWN_BENCH) txvector_reset
+
+# The wrap run must fail on a copy of the RTL whose fill control compares the
+# producer and fetched indexes without their 16-bit difference, and the held
+# TXVECTOR case of exact_fit on each of its two bench faults.
+bench-own-rejects:
+	rm -rf $(OWN_BENCH)_rejects
+	mkdir -p $(OWN_BENCH)_rejects
+	cp -r rtl $(OWN_BENCH)_rejects/rtl
+	sed -i 's/distance_prod = prod_q\[slot_aci\] - slot_fetched;/distance_prod = (prod_q[slot_aci] >= slot_fetched) ? prod_q[slot_aci] - slot_fetched : 16'\''d0;/' \
+		$(OWN_BENCH)_rejects/rtl/prefetch_core.sv
+	! tb/run_bench.sh --rtl $(OWN_BENCH)_rejects/rtl $(OWN_BENCH)_rejects wrap
+	grep "no status for 50,000 cycles" $(OWN_BENCH)_rejects/wrap.log
+	! tb/run_bench.sh $(OWN_BENCH) exact_fit +hold_fault=power
+	grep "TXVECTOR word 3 is" $(OWN_BENCH)/exact_fit.log
+	! tb/run_bench.sh $(OWN_BENCH) exact_fit +hold_fault=ignored
+	grep "did not go idle" $(OWN_BENCH)/exact_fit.log
 
 # FOUR-STATE RESET SIMULATION
 four-state:
@@ -120,6 +151,26 @@ scan-shift:
 scan-shift-rejects:
 	PLACED_ODB=$(SCAN_ODB) PLACED_NETLIST=$(SCAN_NETLIST) openroad -exit -no_splash tests/scan_shift/placed_netlist.tcl
 	scripts/scan_shift.sh --rejects $(SCAN_NETLIST) build/scan_shift_rejects
+
+# SCAN CAPTURE
+# Load, one capture edge per clock and unload, in a netlist written from the
+# routed database. The reject case lives inside the same work folder.
+.PHONY: scan-capture scan-capture-rejects
+SCAN_CAPTURE_ODB ?= $(FINAL_ODB)
+SCAN_CAPTURE_WORK := build/scan_capture
+SCAN_CAPTURE_NETLIST := $(SCAN_CAPTURE_WORK)/routed.v
+
+scan-capture:
+	mkdir -p $(SCAN_CAPTURE_WORK)
+	PLACED_ODB=$(SCAN_CAPTURE_ODB) PLACED_NETLIST=$(SCAN_CAPTURE_NETLIST) openroad -exit -no_splash tests/scan_shift/placed_netlist.tcl
+	scripts/scan_capture.sh $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_WORK)
+
+# The check must fail on a netlist in which one flop of chain 7 captures its
+# scan input instead of its data.
+scan-capture-rejects:
+	mkdir -p $(SCAN_CAPTURE_WORK)
+	PLACED_ODB=$(SCAN_CAPTURE_ODB) PLACED_NETLIST=$(SCAN_CAPTURE_NETLIST) openroad -exit -no_splash tests/scan_shift/placed_netlist.tcl
+	scripts/scan_capture.sh --rejects $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_WORK)/rejects
 
 # LAYOUT PICTURE
 # The README's picture, from the placed database by default. PICTURE_ODB
@@ -170,9 +221,12 @@ route:
 LAYOUT_OBJECTS := $(LAYOUT_HOME)/objects/asap7/tbr_top/base
 LAYOUT_LOGS := $(LAYOUT_HOME)/logs/asap7/tbr_top/base
 
-# ECO_MEND=1 mends; its detailed route rerouted every net on run r07 (three
-# hours), so the stage reports and passes the database through by default.
-ECO_MEND ?= 0
+# ECO_MEND=0 reports only. ECO_MEND=1 mends setup and slew misses by moving
+# cells to a faster threshold of the same footprint (the kit's L, SL and R
+# cells differ only in implant layers), which leaves every wire as routed.
+# ECO_MEND=2 adds repair with new buffers and routes their nets, reading the
+# SPEF of an earlier pass; its detailed route has not yet run to completion.
+ECO_MEND ?= 1
 
 eco:
 	$(ORFS_LAYOUT) vars
@@ -248,22 +302,90 @@ check-shares-rejects: flow-vars
 	! CHECK_ODB=$(OBJECTS)/slvt_heavy.odb $(CHECK_OPENROAD) scripts/slvt_share.tcl > $(REPORTS)/slvt_share_heavy.log
 	grep "^FAIL SLVT share" $(REPORTS)/slvt_share_heavy.log
 
+# WORST PATHS
+# The twenty worst setup (slow) and hold (fast) endpoints of every clock, on
+# the routed database with the signoff run's extracted parasitics per corner.
+PATHS_ODB ?= $(FINAL_ODB)
+PATHS_SPEF_SLOW ?= build/signoff/parasitics/SS.spef
+PATHS_SPEF_FAST ?= build/signoff/parasitics/FF.spef
+
+.PHONY: worst-paths
+
+worst-paths:
+	$(ORFS_LAYOUT) vars
+	. $(LAYOUT_OBJECTS)/vars.sh && PATHS_ODB=$(PATHS_ODB) PATHS_SPEF_SLOW=$(PATHS_SPEF_SLOW) PATHS_SPEF_FAST=$(PATHS_SPEF_FAST) $(CHECK_OPENROAD) scripts/worst_paths.tcl -log $(LAYOUT_HOME)/reports/asap7/tbr_top/base/worst_paths.log
+
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, because with
-# both corners loaded the fast view takes the slow clock-to-output.
+# Every view comes from the routed database in LAYOUT_HOME and its extracted
+# SPEF. Each corner's timing model is written in an OpenROAD session of its
+# own, because with several corners loaded the fast model takes the slow
+# clock-to-output. The kit has one set of extraction rules, so the SPEF of
+# every corner is the same extraction.
 FINAL_ODB := $(LAYOUT_RESULTS)/6_final.odb
 FINAL_SPEF := $(LAYOUT_RESULTS)/6_final.spef
 HANDOFF := build/handoff
+VIEWS_WORK = $(HANDOFF)/work
+VIEWS_VARS = $(VIEWS_WORK)/objects/asap7/tbr_top/base/vars.sh
+VIEWS_OPENROAD = openroad -exit -no_splash -threads 2
 
-.PHONY: views signoff signoff-run signoff-checks
+# Kit libraries of each corner, from the platform settings
+VIEWS_LIBS = export FLOW_HOME=$(FLOW_HOME) && . $(VIEWS_VARS) && \
+	case $$corner in SS) libs="$$WC_NLDM_LIB_FILES" ;; TT) libs="$$TC_NLDM_LIB_FILES" ;; FF) libs="$$BC_NLDM_LIB_FILES" ;; esac && \
+	export VIEWS_LIBS="$$libs $$ADDITIONAL_LIBS"
+
+.PHONY: views views-check views-check-rejects signoff signoff-run signoff-checks
 
 views:
-	$(ORFS_LAYOUT) do-generate_abstract CORNERS=slow
-	$(ORFS_LAYOUT) do-generate_abstract CORNERS=fast
-	mkdir -p $(HANDOFF)
-	cp $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_final.v $(FINAL_SPEF) \
-		$(LAYOUT_RESULTS)/tbr_top.lef $(LAYOUT_RESULTS)/tbr_top_slow.lib $(LAYOUT_RESULTS)/tbr_top_fast.lib \
-		constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	rm -rf $(HANDOFF)
+	mkdir -p $(VIEWS_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(VIEWS_WORK)) vars
+	cp $(LAYOUT_RESULTS)/6_final.gds $(HANDOFF)/tbr_top.gds
+	VIEWS_DIR=$(HANDOFF) VIEWS_ODB=$(FINAL_ODB) $(VIEWS_OPENROAD) flow/views/physical.tcl -log $(VIEWS_WORK)/physical.log
+	for corner in SS TT FF; do \
+		cp $(FINAL_SPEF) $(HANDOFF)/tbr_top_$$corner.spef && \
+		( $(VIEWS_LIBS) && VIEWS_CORNER=$$corner VIEWS_SDC=constraints/func.sdc VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(FINAL_SPEF) \
+			VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(VIEWS_WORK) \
+			$(VIEWS_OPENROAD) flow/views/timing_model.tcl -log $(VIEWS_WORK)/model_$$corner.log ) || exit 1; \
+	done
+	for mode in func shift; do \
+		( corner=SS && $(VIEWS_LIBS) && VIEWS_SDC=constraints/$$mode.sdc VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(FINAL_SPEF) \
+			VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(VIEWS_WORK) \
+			$(VIEWS_OPENROAD) flow/views/port_sdc.tcl -log $(VIEWS_WORK)/sdc_$$mode.log ) || exit 1; \
+	done
+
+# Each view is read back by the tool that uses it (flow/views/check.sh), and
+# each corner's models are timed as a black box against the flat netlist
+# with its SPEF under the same constraints. The port slack of the box may be
+# at most 10 ps optimistic, half the 20 ps setup and hold margin that the
+# flow repairs to, and at most 20 ps pessimistic.
+VIEWS_OPTIMISM_LIMIT ?= 10
+VIEWS_PESSIMISM_LIMIT ?= 20
+VIEWS_CHECK = FLOW_HOME=$(FLOW_HOME) VIEWS_VARS=$(VIEWS_VARS) \
+	VIEWS_OPTIMISM_LIMIT=$(VIEWS_OPTIMISM_LIMIT) VIEWS_PESSIMISM_LIMIT=$(VIEWS_PESSIMISM_LIMIT) flow/views/check.sh
+
+views-check:
+	$(VIEWS_CHECK) $(HANDOFF) $(VIEWS_WORK)/check
+
+# The check must reject a copy of the views with the FF model cut short and
+# with M7 closed over the corridors in the abstract, and the port slack of
+# the last views-check against limits that no model meets (-1 ps).
+VIEWS_BAD = $(VIEWS_WORK)/bad
+
+views-check-rejects:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	for view in $(HANDOFF)/tbr_top*; do ln -s $$(realpath $$view) $(VIEWS_BAD)/; done
+	rm $(VIEWS_BAD)/tbr_top_FF.lib $(VIEWS_BAD)/tbr_top.lef
+	head -c 100000 $(HANDOFF)/tbr_top_FF.lib > $(VIEWS_BAD)/tbr_top_FF.lib
+	awk '/^  SIZE/ {width = $$2; height = $$4} /^  OBS/ {obstructions = 1} \
+		obstructions && /LAYER M7 ;/ {print; print "      RECT 0.000 0.000 " width " " height " ;"; closed = 1; next} \
+		closed && /RECT/ {next} /LAYER/ {closed = 0} {print}' $(HANDOFF)/tbr_top.lef > $(VIEWS_BAD)/tbr_top.lef
+	! VIEWS_CHECK_STEPS="physical FF" $(VIEWS_CHECK) $(VIEWS_BAD) $(VIEWS_BAD)/check > $(VIEWS_BAD)/check.log
+	grep "^FAIL LEF M7 corridors" $(VIEWS_BAD)/check.log
+	grep "^FAIL FF box" $(VIEWS_BAD)/check.log
+	! tclsh flow/views/compare.tcl SS $(VIEWS_WORK)/check/SS_flat.tsv $(VIEWS_WORK)/check/SS_box.tsv -1 -1 \
+		$(HANDOFF)/tbr_top.func.sdc > $(VIEWS_BAD)/limits.log
+	grep "^FAIL SS setup" $(VIEWS_BAD)/limits.log
 
 # SIGN-OFF
 # From a clean checkout: synthesis to GDS and the views, then the whole
@@ -287,5 +409,119 @@ signoff-run:
 	$(SIGNOFF) --out build/signoff $(SIGNOFF_FLAGS)
 
 signoff-checks:
-	$(MAKE) --keep-going CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) SHARE_ODB=$(FINAL_ODB) SCAN_ODB=$(FINAL_ODB) ROUTED_ODB=$(FINAL_ODB) \
-		check-clock check-shares check-floorplan four-state scan-shift
+	$(MAKE) --keep-going CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) SHARE_ODB=$(FINAL_ODB) SCAN_ODB=$(FINAL_ODB) SCAN_CAPTURE_ODB=$(FINAL_ODB) ROUTED_ODB=$(FINAL_ODB) \
+		check-clock check-shares check-floorplan four-state scan-shift scan-capture views-check
+
+# ANALYSES
+# Size per unit, the trunk's wire and the M7 corridors, global-route usage
+# over the crossbar and the staging channels, and the workload's power with
+# static IR. Each reads the standard layout folder unless ANALYSIS_LAYOUT
+# names another, and writes its excerpt to build/analysis/ANALYSIS_RUN.
+ANALYSIS_HOME := $(CURDIR)/build/analysis
+ANALYSIS_RUN ?= latest
+ANALYSIS_LAYOUT ?= $(LAYOUT_HOME)
+ANALYSIS_RESULTS = $(ANALYSIS_LAYOUT)/results/asap7/tbr_top/base
+ANALYSIS_LOGS = $(ANALYSIS_LAYOUT)/logs/asap7/tbr_top/base
+ANALYSIS_OUT = $(ANALYSIS_HOME)/$(ANALYSIS_RUN)
+ANALYSIS_VARS := $(ANALYSIS_HOME)/flow/objects/asap7/tbr_top/base/vars.sh
+ANALYSIS_OPENROAD = openroad -exit -no_splash -threads 2
+CONGESTION_PNG ?= doc/congestion.png
+# Supply of the kit's typical libraries, the corner of the power figures.
+ANALYSIS_SUPPLY ?= 0.70
+
+.PHONY: analyses analyses-rejects analysis-vars unit-size trunk-wire trunk-wire-rejects congestion \
+	workload-activity power power-rejects
+
+analyses: unit-size trunk-wire congestion power
+
+analysis-vars:
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ANALYSIS_HOME)/flow \
+		NUM_CORES=2 DONT_USE_CELLS="$(DONT_USE)" vars
+
+# The flow's own synthesis with the hierarchy kept, counted per unit beside
+# the plan's estimates and the flat netlist in build/flow.
+UNIT_SIZE_REPORTS := $(ANALYSIS_HOME)/synth/reports/asap7/tbr_top/base
+
+unit-size:
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ANALYSIS_HOME)/synth \
+		NUM_CORES=2 DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_SCRIPT=$(CURDIR)/scripts/analysis/unit_size.tcl do-yosys
+	$(PYTHON_EXE) scripts/analysis/unit_size.py $(UNIT_SIZE_REPORTS)/unit_size_stat.json doc/plan.rst \
+		$(REPORTS)/synth_stat.txt $(RESULTS)/1_2_yosys.v > $(ANALYSIS_HOME)/unit_size.rst
+	cat $(ANALYSIS_HOME)/unit_size.rst
+
+trunk-wire:
+	mkdir -p $(ANALYSIS_OUT)
+	ANALYSIS_ODB=$(ANALYSIS_RESULTS)/6_final.odb ANALYSIS_REPORT=$(ANALYSIS_OUT)/trunk_wire.txt ANALYSIS_RUN=$(ANALYSIS_RUN) \
+		$(ANALYSIS_OPENROAD) scripts/analysis/trunk_wire.tcl -log $(ANALYSIS_OUT)/trunk_wire.log
+
+# The corridor part must fail on a copy of the routed database with one M7
+# wire down the first corridor.
+trunk-wire-rejects:
+	mkdir -p $(ANALYSIS_HOME)/rejects
+	IN_ODB=$(ANALYSIS_RESULTS)/6_final.odb OUT_ODB=$(ANALYSIS_HOME)/rejects/corridor_probe.odb \
+		$(ANALYSIS_OPENROAD) tests/floorplan/corridor_probe.tcl
+	! ANALYSIS_ODB=$(ANALYSIS_HOME)/rejects/corridor_probe.odb ANALYSIS_REPORT=$(ANALYSIS_HOME)/rejects/trunk_wire.txt \
+		ANALYSIS_RUN=probe $(ANALYSIS_OPENROAD) scripts/analysis/trunk_wire.tcl > $(ANALYSIS_HOME)/rejects/trunk_wire.log
+	grep "^corridor 0 .* [1-9][0-9]* *0 *0 *0$$" $(ANALYSIS_HOME)/rejects/trunk_wire.txt
+
+# Usage is counted from the run's own guides against the tracks that supply
+# wires, macros and blockages leave, and set beside the router's totals.
+congestion:
+	mkdir -p $(ANALYSIS_OUT)
+	ANALYSIS_ODB=$(ANALYSIS_RESULTS)/5_1_grt.odb ANALYSIS_GEOMETRY=$(ANALYSIS_OUT)/route_geometry.txt \
+		$(ANALYSIS_OPENROAD) scripts/analysis/route_geometry.tcl -log $(ANALYSIS_OUT)/route_geometry.log
+	$(PYTHON_EXE) scripts/analysis/congestion.py $(ANALYSIS_OUT)/route_geometry.txt $(ANALYSIS_RESULTS)/route.guide \
+		flow/global_route.tcl $(ANALYSIS_LOGS)/5_1_grt.log $(ANALYSIS_OUT)/congestion.txt $(CONGESTION_PNG) $(ANALYSIS_RUN)
+
+# The bench's workload on the RTL gives the activity; the flops of the routed
+# netlist keep their RTL names.
+workload-activity:
+	scripts/analysis/activity.sh $(ANALYSIS_HOME)/activity workload
+	$(PYTHON_EXE) scripts/analysis/saif_table.py $(ANALYSIS_HOME)/activity/activity.saif \
+		$(ANALYSIS_HOME)/activity/activity.txt tbr_tb.dut
+
+POWER_ENV = ANALYSIS_ODB=$(ANALYSIS_RESULTS)/6_final.odb ANALYSIS_SDC=$(ANALYSIS_RESULTS)/6_final.sdc \
+	ANALYSIS_SPEF=$(ANALYSIS_RESULTS)/6_final.spef ANALYSIS_RUN=$(ANALYSIS_RUN) \
+	ANALYSIS_LIMITS=signoff/tbr.limits.toml ANALYSIS_SUPPLY=$(ANALYSIS_SUPPLY)
+
+power: analysis-vars workload-activity
+	mkdir -p $(ANALYSIS_OUT)
+	export FLOW_HOME=$(FLOW_HOME) && . $(ANALYSIS_VARS) && $(POWER_ENV) ANALYSIS_ACTIVITY=$(ANALYSIS_HOME)/activity/activity.txt \
+		ANALYSIS_REPORT=$(ANALYSIS_OUT)/power.txt \
+		$(ANALYSIS_OPENROAD) scripts/analysis/power.tcl -log $(ANALYSIS_OUT)/power.log
+
+# The power run must fail when the activity does not name the routed flops,
+# here a table taken one level too deep in the bench.
+power-rejects: analysis-vars workload-activity
+	mkdir -p $(ANALYSIS_HOME)/rejects
+	$(PYTHON_EXE) scripts/analysis/saif_table.py $(ANALYSIS_HOME)/activity/activity.saif \
+		$(ANALYSIS_HOME)/rejects/activity_lane0.txt tbr_tb.dut.u_lane0
+	export FLOW_HOME=$(FLOW_HOME) && . $(ANALYSIS_VARS) && ! $(POWER_ENV) ANALYSIS_ACTIVITY=$(ANALYSIS_HOME)/rejects/activity_lane0.txt \
+		ANALYSIS_REPORT=$(ANALYSIS_HOME)/rejects/power.txt \
+		$(ANALYSIS_OPENROAD) scripts/analysis/power.tcl > $(ANALYSIS_HOME)/rejects/power.log
+	grep "^ERROR activity found for [0-9]* of [0-9]* flops" $(ANALYSIS_HOME)/rejects/power.log
+
+analyses-rejects: trunk-wire-rejects power-rejects
+
+# RTL AND NETLIST IN LOCKSTEP
+# The bench's cases drive the RTL, a twin of it and a netlist side by side,
+# and every output is compared on every clock edge with scan held off. The
+# synthesised netlist runs from three random starts, and the routed one,
+# which simulates about eight times slower, from one.
+LOCKSTEP_SYNTH ?= $(RESULTS)/1_2_yosys.v
+LOCKSTEP_ROUTED ?= $(LAYOUT_RESULTS)/6_final.v
+LOCKSTEP_HOME := build/lockstep
+LOCKSTEP_ENV = FLOW_HOME=$(FLOW_HOME) LOCKSTEP_JOBS=2
+
+.PHONY: lockstep lockstep-rejects
+
+lockstep:
+	status=0; \
+	$(LOCKSTEP_ENV) LOCKSTEP_SEEDS=3 tb/lockstep/lockstep.sh $(LOCKSTEP_SYNTH) $(LOCKSTEP_HOME)/synthesised || status=1; \
+	$(LOCKSTEP_ENV) LOCKSTEP_SEEDS=1 tb/lockstep/lockstep.sh $(LOCKSTEP_ROUTED) $(LOCKSTEP_HOME)/routed || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the synthesised netlist in which the
+# inverter that drives phy0_tx_last is a buffer.
+lockstep-rejects:
+	$(LOCKSTEP_ENV) LOCKSTEP_SEEDS=1 tb/lockstep/lockstep.sh --rejects $(LOCKSTEP_SYNTH) $(LOCKSTEP_HOME)/rejects formats
