@@ -282,6 +282,14 @@ check-clock-rejects: flow-vars
 	. $(OBJECTS)/vars.sh && ! GATE_SLACK_MIN=2000 CHECK_ODB=$(CTS_ODB) \
 		$(CHECK_OPENROAD) scripts/gate_enable.tcl > $(REPORTS)/gate_enable_tight.log
 	grep "^FAIL g_lane0 setup SS" $(REPORTS)/gate_enable_tight.log
+	printf '%s\n' 'read_db $(CTS_ODB)' 'set block [ord::get_db_block]' \
+		'set enable [[$$block findInst g_lane1.u_icg] findITerm ENA]' \
+		'set clone [[$$block findInst g_lane0.u_icg_2] findITerm ENA]' \
+		'$$clone disconnect' '$$clone connect [$$enable getNet]' \
+		'write_db $(OBJECTS)/clone_enable.odb' | $(CHECK_OPENROAD) /dev/stdin
+	. $(OBJECTS)/vars.sh && ! CHECK_ODB=$(OBJECTS)/clone_enable.odb \
+		$(CHECK_OPENROAD) scripts/clock_skew.tcl > $(REPORTS)/clock_skew_clone.log
+	grep "^FAIL gate g_lane0 .*no clone of g_lane0.u_icg" $(REPORTS)/clock_skew_clone.log
 
 # The share checks must reject a limit that the placed design cannot meet,
 # and a copy of the placed database with every other LVT cell moved to its

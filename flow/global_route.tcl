@@ -1,3 +1,42 @@
+# CLONE TEST ENABLES
+# A clone of a regional gate shares the gate's test-enable net, which can lie
+# 200 um away. scan_en is held at 0 in the flow's constraints, so repair never
+# sees that wire: run r09's first global route read 439 ps of slew at
+# g_lane2.u_icg_4/SE against the 320 ps limit that mode shift judges. Each
+# clone takes scan_en from the nearest buffer of its tree instead.
+set block [ord::get_db_block]
+set scan_buffers {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend scan_buffers $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach clone [$block getInsts] {
+  if {![regexp {^g_[a-z0-9]+\.u_icg_[0-9]+$} [$clone getName]]} {
+    continue
+  }
+  lassign [$clone getLocation] x y
+  set best ""
+  foreach buffer $scan_buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set test_enable [$clone findITerm SE]
+  $test_enable disconnect
+  $test_enable connect [[$best findITerm Y] getNet]
+  puts [format "[$clone getName]/SE now on [$best getName], %.1f um away" [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # ROUTING LAYERS
 # The -clock range holds only the clock nets that drive no register or macro
 # pin: the clk_core trunk, its taps and the upper levels of each tree; leaf
