@@ -20,6 +20,7 @@ r06   f340892    detail route   +0.6 ps GR   0            +20 ps  0          132
 r07a  (none)     global route   --           --           --      949 edges  --    --           --
 r07   b0e94cc    GDS            -1.1 ps      -2.2 ps      +2.9 ps 0          0     12,711       92,612
 r08   (none)     clock tree     --           --           --      --         --    --           --
+r09   f557ae9+   GDS            +14.7 ps     0            +2.8 ps 0          0     12,668       --
 ===== ========== ============== ============ ============ ======= ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -60,3 +61,10 @@ r08   (none)     clock tree     --           --           --      --         -- 
   corners with the flow's extraction, which signoff also finds met.
 * r08: r07's clock tree with a trial change to the leaf padding, not
   committed and not kept; stopped after the tree (record r07_routed).
+* r09: a rebuild from synthesis with state encodings kept, repair margins on
+  setup and slew, gate clones beside far parts, stray clock sinks moved to
+  leaves, the trunk rule at triple width on M6 and M7 and clone test enables
+  from the nearest scan-enable buffer (commit f557ae9 with the global-route
+  hook of 1856ec6). WNS and hold are the ECO stage's, with the flow's
+  extraction; the area is signoff s09's. Signoff run s09 on its GDS (record
+  r09_rebuild).

@@ -71,3 +71,76 @@ gate's test-enable net, up to 200 um long, and scan_en is held at 0 in the
 flow's constraints, so repair never saw that wire. Each clone now takes
 scan_en from the nearest buffer of its tree (1 to 7 um away), and global
 route was run again.
+
+The second global route had no overflow after its extra iterations (M2 47.6%,
+M3 40.6%, M4 31.9%, M5 14.2%, M6 22.1%, M7 3.5% of their resources), setup
++20.6 ps and hold +17.5 ps with global-route parasitics, and no slew
+violator. The twenty worst clk_core setup endpoints all lay in the lanes'
+build units at +20.6 to +28.2 ps; the synchronised reset levels of s07's
+worst path (``u_reset.u_phy_gone.q``, ``u_reset.u_fab_gone.q``) were no
+longer among them.
+
+s07's setup path asked for a local registered copy of ``phy_gone`` in each
+lane. It was not made: ``phy_gone`` also resets the read side of the lane's
+receive FIFO, and its arrival must not trail the synchronised Gray write
+pointer that falls to zero when the PHY side resets, or the read side sees a
+level it never wrote. One more register on ``phy_gone`` opens that window.
+The 20 ps repair margin took the path instead.
+
+Detailed route and ECO
+----------------------
+
+The detailed router (12 threads) went 24,624 -> 2,640 -> 1,479 -> 38 -> 2 ->
+1 -> 1 -> 0 markers in eight passes, 1 h 48 min and 32.4 GB at its peak
+(r07: 2 h 55 min at 8 threads). Wire per layer: M2 119,523 um, M3 191,770,
+M4 157,126, M5 64,950, M6 73,717, M7 6,962; 929,757 vias. The ECO stage, now
+mending by threshold swaps by default, found nothing to mend:
+
+.. code-block:: text
+
+    ECO: router markers: 0, on 0 signal nets
+    ECO: routed   setup 14.7 ps  hold 2.8 ps
+    ECO: routed   max-slew pins: 0
+    ECO: nothing to mend: the database passes through
+
+Routed clock
+------------
+
+``make check-clock`` on the routed database with its extracted SPEF:
+
+.. code-block:: text
+
+    FAIL window             1364 of 10126 sinks outside the window (rule 270 to 350 ps)
+    PASS insertion          306.1 ps at u_desc.g_aci[3].mpdu_len_q[1]$_DFFE_PP_/CLK (rule at most 350 ps)
+    PASS skew               52.1 ps, from 254.0 ps at u_lane1.u_build.align_row[2]$_DFFE_PP_/CLK (rule at most 80 ps)
+
+The routed tree is 38 ps earlier than the estimate after the tree (344.1 to
+306.1 ps at the latest, 292.0 to 254.0 ps at the earliest), where r07's was
+about 20 ps earlier: the trunk now runs at triple width on M6, and the
+estimate reads every clock wire at M5's resistance. The spread held (52.1
+ps), so the padding's floor, set from the estimate, is what misses. A floor
+and ceiling 38 ps higher at the estimate, or an estimate that reads the
+trunk's own layers, is the next change.
+
+Sign-off
+--------
+
+Signoff run s09, the whole run on r09's GDS, is given in the README's targets
+table. Against s07: setup, signal slew and DRC now pass, and their pending
+rows were removed; clock slew at TT fell from 35 pins (147.9 ps) to 12 (67.4
+ps); a new hold miss of 1.4 ps at SS stands on one input path
+(``hq_upd_data[13]``), which the ECO stage does not time at SS.
+
+========================= ================ ================
+figure                    s07 (r07)        s09 (r09)
+========================= ================ ================
+setup, clk_core, SS       -1.1 ps          met
+hold, SS                  met              -1.4 ps, 1 path
+signal slew pins, SS      3 (0.355 ns)     0
+clock slew pins, TT       35 (147.9 ps)    12 (67.4 ps)
+DRC markers (judged)      2 (M6.W.3)       0
+insertion, routed         351.7 ps         306.1 ps
+skew, routed              82.3 ps          52.1 ps
+sinks outside 270-350 ps  30               1,364 (all early)
+RTL registers unpartnered 84               71 (synthesised netlist)
+========================= ================ ================

@@ -50,8 +50,20 @@ foreach inst [$block getInsts] {
     dict lappend gates $gate [$inst getName]
   }
 }
+proc enable_source {inst} {
+  set net [[$inst findITerm ENA] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 # A gate may have clones beside its far parts (flow/clock_trunk.tcl), each
-# on the gate's own enable net and checked against its own clock.
+# on the gate's own enable, through repair's buffers and checked against its own clock.
 set found {}
 foreach gate $gate_names {
   set instances [expr {[dict exists $gates $gate] ? [dict get $gates $gate] : {}}]
@@ -59,13 +71,13 @@ foreach gate $gate_names {
     row 0 "gate $gate" "no $gate.u_icg among [llength $instances] ICG instances"
     continue
   }
-  set enable [[[$block findInst $gate.u_icg] findITerm ENA] getNet]
+  set enable [enable_source [$block findInst $gate.u_icg]]
   dict set found $gate $gate.u_icg
   foreach instance $instances {
     if {$instance eq "$gate.u_icg"} {
       continue
     }
-    if {[[[$block findInst $instance] findITerm ENA] getNet] ne $enable} {
+    if {[enable_source [$block findInst $instance]] ne $enable} {
       row 0 "gate $gate" "$instance is no clone of $gate.u_icg: its enable differs"
       continue
     }
