@@ -288,6 +288,17 @@ leaves (record r07_routed). The gate enables have at least 179.9 ps of slack
 M6 and M7 in global route left it only M7 north and south, which the
 corridors block (run r07a).
 
+Run r09 rebuilt the tree on a new placement. A part of a region more than
+150 um from its gate now gets a clone of the gate beside it, on a trunk
+branch of its own and with the gate's enable, since lane0's status entries
+sat 230 um from its gate by the host port. Registers that the tree builder
+hung on upper tree nets move to the nearest leaf, and the trunk rule widens
+M6 and M7 three times. After the tree the estimate spanned 292.0 to 344.1 ps
+(skew 52.1 ps); routed with the extracted SPEF the whole tree came out 38 ps
+earlier, 254.0 to 306.1 ps, so insertion and skew meet their targets and
+1,364 of 10,126 sinks miss the 270 ps floor. The padding's floor therefore
+has to allow for the routed trunk rather than the estimate's M5 wires.
+
 Each gate's enable comes straight from a register placed beside the gate. That
 register is a sink at about 315 ps while the gate's clock pin sees about 150 ps,
 so setup has about 1,000 - 30 - 165 - 50 = 755 ps, and hold is safe because the

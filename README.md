@@ -21,7 +21,7 @@ Figures come from run r09 (commit f557ae9 and the global-route hook of
 1856ec6: synthesis to GDS, 8 threads to the tree, 10 for global route, 12 for
 detailed route, the ECO stage in its threshold-swap mode, fill and GDS) and
 from signoff run `s09`, the whole `signoff run signoff/tbr.toml` in modes
-`func` and `shift` on r09's GDS (`make signoff-run SIGNOFF_FLAGS=--record`, 12
+`func` and `shift` on r09's GDS at commit c619fe4 (`make signoff-run SIGNOFF_FLAGS=--record`, 12
 jobs, which wrote runs/signoff.csv). Own checks are `make signoff-checks` on
 r09's routed database with the flow's extracted SPEF. RTL freeze is declared
 here: the RTL is that of commit 4735048, unchanged since, with the outline set
@@ -44,7 +44,7 @@ The design is one level, so flat timing across a hierarchy does not apply.
 | M7 corridors | at least a third of the width, no block metal | 34.1%, no block shape and no routed shape on M7 in them | r09 |
 | clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | 306.1 ps, skew 52.1 ps, but 1,364 of 10,126 sinks under 270 ps, the earliest at 254.0 ps (routed, own check with SPEF) | r09 |
 | clk_core flops behind regional gates | at least 85% | 96.8% (9,794 of 10,118) | r09 |
-| gate enable setup and hold, SS and FF | met, no exceptions | GATE_ENABLES | r09 |
+| gate enable setup and hold, SS and FF | met, no exceptions | 56 of 56 met (7 gates and 7 clones), least 145.2 ps (`g_config` hold at FF, routed, SPEF) | r09 |
 | SLVT share | at most 25% | 1.0% (922 of 91,733) | r09 |
 | clock slew at TT | 60 ps | 12 of 13,135 register clock pins over, worst 67.4 ps (35 and 147.9 ps in s07) | s09 |
 | global route overflow | none | none | r09 |
@@ -99,7 +99,7 @@ Open (each in signoff/pending with its figure, or below):
   TXVECTOR word through a clk_core reset gets the next TXVECTOR without
   `_first` (`make bench-txvector-reset` fails; kept out of CI). The RTL of
   this layout is unchanged; the fix goes into the next rebuild.
-* Hand-off timing models: `make views-check` VIEWS_CHECK
+* Hand-off timing models: `make views-check` on r09 passes 27 of its 29 rows; the Liberty models are 10.2 ps (TT) and 11.5 ps (FF) optimistic against flat timing at `hq_sts_valid`, over the 10 ps that the check allows (pending `views-timing`). The port SDC carries SS clock arrivals, so FF output hold is to be timed against the block's own constraints (doc/integration.rst).
 * The trunk routes on M4 to M6 and hardly on M7: holding the trunk alone to M6
   and M7 needs a per-net layer range, which the global router does not offer
   (`set_routing_layers -clock` holds every non-leaf clock net, and overflowed
@@ -123,17 +123,23 @@ models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, flow through global placement, early sign-off, four-state simulation, floorplan check and the reject cases |
+| `make ci` | the test command: bench, coverage and mutants, flow through global placement, early sign-off, four-state simulation, floorplan check, the 16-bit index wrap run and the reject cases |
 | `make signoff` | from a clean checkout: synthesis to GDS, the hand-off views, the whole `signoff run` in both modes and the project's own checks on the routed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | bench, coverage and mutants |
 | `make place` | synthesis, floorplan, grid and global placement into build/flow |
-| `make cts grt route eco gds` | clock tree, global route, detailed route, the ECO stage (`ECO_MEND=1` mends, see flow/eco.tcl), fill and GDS in build/flow_cts, each from the database the one before saved |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC into build/handoff |
+| `make cts grt route eco gds` | clock tree, global route, detailed route, the ECO stage (`ECO_MEND=1`, the default, mends setup and slew by threshold swaps; see flow/eco.tcl), fill and GDS in build/flow_cts, each from the database the one before saved |
+| `make views` | GDS, DEF, LEF abstract, Liberty per corner, netlists, SPEF, port SDC per mode and scan chains into build/handoff |
+| `make views-check` | each view read back by OpenROAD or OpenSTA, and the block timed as a black box against the flat run |
 | `make check-floorplan` | floorplan, pin, corridor and scan-chain rules; with `ROUTED_ODB=` also the routed corridors |
 | `make check-clock check-shares` | insertion and skew per region, gate-enable slack, gated and SLVT shares |
 | `make four-state` | four-state reset simulation in Icarus |
 | `make scan-shift` | a pattern through every scan chain of a netlist written from a database (`SCAN_ODB=`) |
+| `make scan-capture` | load, one capture edge per clock and unload on the routed netlist, each bit against the netlist's own next state |
+| `make lockstep` | the RTL and the synthesised and routed netlists side by side over the bench cases, every output compared every cycle |
+| `make bench-wrap bench-txvector-reset` | the bench runs outside the sign-off bench: the 16-bit index wrap, and a TXVECTOR held through a clk_core reset (fails) |
+| `make worst-paths` | the twenty worst setup and hold endpoints per clock on the routed database |
+| `make unit-size analyses` | synthesised size per unit, trunk wire, crossbar congestion and power per domain (doc/analyses.rst) |
 | `make model` | the two Murphi models (outside CI) |
 | `make picture` | the placed picture (doc/layout_placed.png) |
 | `make picture-routed` | the routed picture above, from the flow's final report |
@@ -141,7 +147,9 @@ models.
 
 Each own check has a reject case (`make check-floorplan-rejects
 check-corridors-rejects four-state-rejects scan-shift-rejects
-check-clock-rejects check-shares-rejects`) in which it must fail. CI runs
+scan-capture-rejects check-clock-rejects check-shares-rejects
+views-check-rejects lockstep-rejects bench-own-rejects analyses-rejects`) in
+which it must fail. CI runs
 `.ci/run`, which installs what is missing and calls `make ci`. `build/` holds
 every result and is not committed.
 
