@@ -97,13 +97,13 @@ early:
 # leaves.
 ci:
 	$(MAKE) --keep-going function four-state four-state-rejects flow-ci early check-floorplan check-floorplan-rejects \
-		check-corridors-rejects bench-wrap bench-own-rejects
+		check-corridors-rejects bench-wrap bench-txvector-reset bench-own-rejects
 
 # OWN BENCH RUNS
 # These runs do not fit the sign-off bench, which takes twelve runs of 40 s in
 # all: the ring index wrap (about 10 s) and a TXVECTOR held through a clk_core
-# reset. The second fails on the current RTL and is kept out of CI as a listed
-# miss (signoff/pending).
+# reset (about 80 s). The second failed until lane_phy_tx kept a clk_core
+# reset that came while the PHY held a TXVECTOR word (run r10's RTL).
 OWN_BENCH ?= build/bench_own
 
 .PHONY: bench-wrap bench-txvector-reset bench-own-rejects
@@ -115,8 +115,10 @@ bench-txvector-reset:
 	tb/run_bench.sh $(OWN_BENCH) txvector_reset
 
 # The wrap run must fail on a copy of the RTL whose fill control compares the
-# producer and fetched indexes without their 16-bit difference, and the held
-# TXVECTOR case of exact_fit on each of its two bench faults.
+# producer and fetched indexes without their 16-bit difference, the held
+# TXVECTOR case of exact_fit on each of its two bench faults, and the
+# txvector_reset run on a copy of lane_phy_tx that forgets a clk_core reset
+# while a TXVECTOR word is held (the RTL up to run r09).
 bench-own-rejects:
 	rm -rf $(OWN_BENCH)_rejects
 	mkdir -p $(OWN_BENCH)_rejects
@@ -129,6 +131,13 @@ bench-own-rejects:
 	grep "TXVECTOR word 3 is" $(OWN_BENCH)/exact_fit.log
 	! tb/run_bench.sh $(OWN_BENCH) exact_fit +hold_fault=ignored
 	grep "did not go idle" $(OWN_BENCH)/exact_fit.log
+	rm -rf $(OWN_BENCH)_rejects_vec
+	mkdir -p $(OWN_BENCH)_rejects_vec
+	cp -r rtl $(OWN_BENCH)_rejects_vec/rtl
+	sed -i 's/assign vec_restart    = core_gone || vec_stale_q;/assign vec_restart    = core_gone \&\& !txvec_valid;/' \
+		$(OWN_BENCH)_rejects_vec/rtl/lane_phy_tx.sv
+	grep -q "assign vec_restart    = core_gone && !txvec_valid;" $(OWN_BENCH)_rejects_vec/rtl/lane_phy_tx.sv
+	! tb/run_bench.sh --rtl $(OWN_BENCH)_rejects_vec/rtl $(OWN_BENCH)_rejects_vec txvector_reset
 
 # FOUR-STATE RESET SIMULATION
 four-state:
@@ -341,7 +350,7 @@ VIEWS_LIBS = export FLOW_HOME=$(FLOW_HOME) && . $(VIEWS_VARS) && \
 	case $$corner in SS) libs="$$WC_NLDM_LIB_FILES" ;; TT) libs="$$TC_NLDM_LIB_FILES" ;; FF) libs="$$BC_NLDM_LIB_FILES" ;; esac && \
 	export VIEWS_LIBS="$$libs $$ADDITIONAL_LIBS"
 
-.PHONY: views views-check views-check-rejects signoff signoff-run signoff-checks
+.PHONY: views views-check views-check-rejects signoff signoff-run signoff-post signoff-checks
 
 views:
 	rm -rf $(HANDOFF)
@@ -396,9 +405,9 @@ views-check-rejects:
 	grep "^FAIL SS setup" $(VIEWS_BAD)/limits.log
 
 # SIGN-OFF
-# From a clean checkout: synthesis to GDS and the views, then the whole
-# signoff run and the project's own checks on the routed database. Every
-# check runs even when one before it fails.
+# From a clean checkout: synthesis to GDS, then side by side the whole
+# signoff run and, on the routed database, the views followed by the
+# project's own checks. Every check runs even when one before it fails.
 signoff:
 	$(MAKE) place
 	$(MAKE) cts
@@ -406,8 +415,11 @@ signoff:
 	$(MAKE) route
 	$(MAKE) eco
 	$(MAKE) gds
+	$(MAKE) -j2 --keep-going signoff-run signoff-post
+
+signoff-post:
 	$(MAKE) views
-	$(MAKE) --keep-going signoff-run signoff-checks
+	$(MAKE) --keep-going signoff-checks
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, against which the record
 # check compares the main figures.

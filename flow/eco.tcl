@@ -116,6 +116,14 @@ if {$::env(ECO_MEND) == 2} {
 } else {
   eco_extract $spef
 }
+
+# Port budgets count from the layout's mean clock arrival, which the SDC
+# measures when it is read. 5_1_grt.sdc holds the reference pins chosen on
+# the tree's estimate, so the SDC is read again with the extracted wires, as
+# the sign-off reads it: on run r09 the stage timed hold at +2.8 ps with the
+# old pins where the sign-off found -1.4 ps at SS on an input.
+set ::clock_tree_built 1
+read_sdc $::env(TBR_SDC_FILE)
 lassign [eco_timing routed] setup hold
 set slew_pins [eco_slew routed]
 
@@ -163,6 +171,18 @@ proc routing_shapes {master} {
     }
   }
   return [lsort $shapes]
+}
+
+proc slower_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base vt]} {
+    return NULL
+  }
+  set master [[ord::get_db] findMaster $base[dict get {SL L L R} $vt]]
+  if {$master eq "NULL" || [routing_shapes $master] ne [routing_shapes [$inst getMaster]]} {
+    return NULL
+  }
+  return $master
 }
 
 proc faster_twin {inst} {
@@ -239,9 +259,9 @@ foreach round {1 2} {
 # Setup: one swap at a time on the worst path. Only the path's gates are
 # taken, from its end back to the launching register or port, so that
 # registers and the clock tree keep their cells.
-proc worst_path_gates {} {
+proc worst_path_gates {{delay max}} {
   set worst NULL
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1] {
     if {$worst eq "NULL" || [$path_end slack] < [$worst slack]} {
       set worst $path_end
     }
@@ -296,6 +316,42 @@ while {[worst_slack -max] < 0 && $setup_swaps < 20} {
   }
   swap_cell $best [faster_twin $best]
   incr setup_swaps
+}
+
+# Hold: one swap at a time on the worst hold path, to the slower twin of a
+# gate (SL to L, L to R), that gains the most hold and keeps setup at or
+# above zero, or at the routed setup if that was already negative. Swaps go
+# on to a hold of 5 ps where they can: on run r09 this stage timed the worst
+# hold path 0.4 ps better than the sign-off did (-1.0 against -1.4 ps).
+set setup_floor [expr {min(0.0, [worst_slack -max])}]
+set hold_target 5.0
+set hold_swaps 0
+if {[worst_slack -min] < 0} {
+  while {[worst_slack -min] < $hold_target && $hold_swaps < 40} {
+    set candidates [worst_path_gates min]
+    set best NULL
+    set best_slack [worst_slack -min]
+    dict for {name inst} $candidates {
+      set master [slower_twin $inst]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set slack [worst_slack -min]
+      if {$slack > $best_slack && [worst_slack -max] >= $setup_floor} {
+        set best $inst
+        set best_slack $slack
+      }
+      $inst swapMaster $old
+    }
+    if {$best eq "NULL"} {
+      eco_note [format "hold: no slower twin on the worst hold path gains hold (%.1f ps)" [worst_slack -min]]
+      break
+    }
+    swap_cell $best [slower_twin $best]
+    incr hold_swaps
+  }
 }
 
 eco_note "cells swapped: [dict size $swaps]"

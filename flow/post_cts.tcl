@@ -118,19 +118,32 @@ proc branch_arrivals {net} {
   return [list [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
-proc report_branches {branches title} {
+proc report_branches {branches title {expected 0}} {
   set report $::env(REPORTS_DIR)/4_clock_branches.rpt
   set channel [open $report a]
-  puts $channel "$title\nbranch              sinks   min ps   max ps"
+  puts $channel "$title\nbranch              sinks   min ps   max ps[expr {$expected ? "   expected routed min, max" : ""}]"
   set lowest ""
   set highest ""
+  set expected_low ""
+  set expected_high ""
   foreach net $branches {
     lassign [branch_arrivals $net] count low high
-    puts $channel [format "%-18s %6d %8.1f %8.1f" [$net getName] $count $low $high]
+    set line [format "%-18s %6d %8.1f %8.1f" [$net getName] $count $low $high]
+    if {$expected} {
+      set gain [branch_gain [$net getName]]
+      append line [format "   %8.1f %8.1f" [expr {$low - $gain}] [expr {$high - $gain}]]
+      if {$expected_low eq "" || $low - $gain < $expected_low} { set expected_low [expr {$low - $gain}] }
+      if {$expected_high eq "" || $high - $gain > $expected_high} { set expected_high [expr {$high - $gain}] }
+    }
+    puts $channel $line
     if {$lowest eq "" || $low < $lowest} { set lowest $low }
     if {$highest eq "" || $high > $highest} { set highest $high }
   }
-  puts $channel [format "clk_core           window %.1f to %.1f, skew %.1f ps\n" $lowest $highest [expr {$highest - $lowest}]]
+  puts $channel [format "clk_core           window %.1f to %.1f, skew %.1f ps" $lowest $highest [expr {$highest - $lowest}]]
+  if {$expected} {
+    puts $channel [format "expected routed    window %.1f to %.1f, skew %.1f ps" $expected_low $expected_high [expr {$expected_high - $expected_low}]]
+  }
+  puts $channel ""
   close $channel
 }
 
@@ -194,6 +207,102 @@ foreach net $branches {
   }
 }
 puts "Stray sinks: $rehung register clock pins moved to the nearest leaf of their branch"
+
+# LEAF SPLIT
+# Every one of the 12 clock pins over the 60 ps slew limit at TT in signoff
+# run s09 hung on one leaf, clknet_leaf_4_clk_stage_part5: 48 registers
+# over 66 um on a BUFx8, against about 30 on the others. A leaf net with
+# more than 36 registers or a spread of more than 64 um (half the bounding
+# box's perimeter) is split in two across its longer side: the second half
+# gets a twin of the leaf buffer, driven from the same net, and each buffer
+# stands at the middle of its half; a half still over the limits is split
+# again. The padding below then balances them.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach load [$net getITerms] {
+    if {[is_clock_sink $load] && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+
+proc sinks_centre {sinks} {
+  set sx 0
+  set sy 0
+  foreach load $sinks {
+    lassign [[$load getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $sinks]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+set split 0
+set dbu [$block getDbUnitsPerMicron]
+set split_queue [$block getNets]
+while {[llength $split_queue] > 0} {
+  set split_queue [lassign $split_queue net]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set sinks [leaf_sinks $net]
+  if {[llength $sinks] < 2 || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load $sinks {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set spread [expr {double($width + $height) / $dbu}]
+  if {[llength $sinks] <= 36 && $spread <= 64.0} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach load $sinks {
+    lappend keyed [list [lindex [[$load getInst] getLocation] $axis] $load]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first {}
+  set second {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend first [lindex $item 1] }
+  foreach item [lrange $keyed $half end] { lappend second [lindex $item 1] }
+  set name [$leaf getName]_s[incr split]
+  set twin [odb::dbInst_create $block [$leaf getMaster] $name]
+  set twin_net [odb::dbNet_create $block $name]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach load $second {
+    $load disconnect
+    $load connect $twin_net
+  }
+  $twin setLocation {*}[sinks_centre $second]
+  $twin setPlacementStatus PLACED
+  $leaf setLocation {*}[sinks_centre $first]
+  puts [format "Leaf split: %s, %d registers over %.1f um, into %d and %d" \
+    [$net getName] [llength $sinks] $spread [llength $first] [llength $second]]
+  # either half may still be over the limits
+  lappend split_queue $net $twin_net
+}
+puts "Leaf split: $split leaf nets split"
+global_connect
 estimate_parasitics -placement
 
 file delete $::env(REPORTS_DIR)/4_clock_branches.rpt
@@ -205,33 +314,66 @@ report_branches $branches "Late arrival at the slow corner, as built"
 # up to 90 ps and whole branches by more. Delay cells go in ahead of each
 # early leaf buffer, which then drives its registers as before, until the
 # leaf's earliest register reaches the floor without its latest passing the
-# ceiling. The ceiling is the latest register, or 330 ps if that is earlier,
-# which leaves 20 ps for routed wires, and the floor 45 ps below it.
-# Routed, run r07 spread 7 ps wider than its 75.5 ps estimate. Each
-# round adds at most one cell a leaf: an HB1 delay cell where more than 70 ps
-# are missing, else a BUFx2. An HB1 ahead of a leaf buffer adds 50 to 80 ps,
-# so a smaller step overshoots the ceiling.
+# ceiling. Each round adds at most one cell a leaf: an HB1 delay cell where
+# more than 70 ps are missing, else a BUFx2. An HB1 ahead of a leaf buffer
+# adds 50 to 80 ps, so a smaller step overshoots the ceiling.
 # A leaf below one padded in the same round waits for the next round,
 # since it moves with it (run r07 overshot where both took a cell).
+#
+# TRUNK GAIN
+# The estimate prices every clock wire at M5's resistance, but the trunk
+# routes on M6 and M7 at three times the width. Routed and extracted, run
+# r09's registers came 13.6 to 45.2 ps earlier than this estimate, by branch
+# (most of it, 11 to 43 ps, already at the branch buffer), and 1,364 of them
+# fell under the 270 ps floor. Neither one wire model for the whole tree nor
+# the global router's parasitics (which also take the single width) matched
+# the routed trunk better than to 9 ps a branch. So each branch's earliest
+# register is taken as routed r09 measured it against this estimate: the
+# table below, with their mean for a branch not in it. Floor and ceiling are
+# set on that expected routed arrival: 290 and 335 ps, 20 and 15 ps inside
+# the plan's 270 to 350 ps window, or the latest register if that is later.
+set ::trunk_gain {
+  clk_config_part0 32.3 clk_fill_part0 15.4 clk_fill_part1 13.6
+  clk_lane0_part0 35.3 clk_lane0_part1 34.7 clk_lane0_part2 23.0 clk_lane0_part3 32.4
+  clk_lane1_part0 42.0 clk_lane1_part1 41.9 clk_lane1_part2 25.1 clk_lane1_part3 17.3
+  clk_lane1_part4 39.5 clk_lane1_part5 37.0
+  clk_lane2_part0 30.9 clk_lane2_part1 28.9 clk_lane2_part2 28.9 clk_lane2_part3 19.6
+  clk_lane2_part4 16.8
+  clk_select_part0 27.2 clk_select_part1 27.1 clk_select_part2 25.4 clk_select_part3 14.3
+  clk_stage_part0 41.8 clk_stage_part1 42.4 clk_stage_part2 45.2 clk_stage_part3 36.5
+  clk_stage_part4 39.3 clk_stage_part5 34.2
+}
+set ::mean_gain 30.3
+
+proc branch_gain {name} {
+  if {[dict exists $::trunk_gain $name]} {
+    return [dict get $::trunk_gain $name]
+  }
+  return $::mean_gain
+}
+
 proc leaf_arrivals {leaf} {
   set arrivals {}
   foreach iterm [lindex [clock_tree_sinks [[$leaf findITerm Y] getNet]] 0] {
     lappend arrivals [get_property [get_pins [clock_pin_name $iterm]] arrival_max_rise]
   }
   set arrivals [lsort -real $arrivals]
-  return [list [lindex $arrivals 0] [lindex $arrivals end]]
+  set gain [dict get $::leaf_gain [$leaf getName]]
+  return [list [expr {[lindex $arrivals 0] - $gain}] [expr {[lindex $arrivals end] - $gain}]]
 }
 
 # A branch with only a few registers gets no tree, and they hang on the
 # branch net itself (run r09's first tree: g_stage's and g_select's enable
 # registers at 141 and 159 ps), so the branch buffer is their leaf.
 set leaves {}
+set ::leaf_gain [dict create]
 foreach net $branches {
   set branch_driver [[$net getFirstOutput] getInst]
   foreach driver [concat [list $branch_driver] [lindex [clock_tree_sinks $net] 1]] {
     foreach load [[[$driver findITerm Y] getNet] getITerms] {
       if {[$load isInputSignal] && [[$load getMTerm] getName] in {CLK clk rclk wclk}} {
         lappend leaves $driver
+        dict set ::leaf_gain [$driver getName] [branch_gain [$net getName]]
         break
       }
     }
@@ -241,8 +383,9 @@ set latest 0.0
 foreach leaf $leaves {
   set latest [expr {max($latest, [lindex [leaf_arrivals $leaf] 1])}]
 }
-set ceiling [expr {max(330.0, $latest)}]
+set ceiling [expr {max(335.0, $latest)}]
 set floor [expr {$ceiling - 45.0}]
+puts [format "Leaf padding: expected routed floor %.1f ps, ceiling %.1f ps" $floor $ceiling]
 set fine_cell [$db findMaster BUFx2_ASAP7_75t_L]
 set coarse_cell [$db findMaster HB1xp67_ASAP7_75t_L]
 set pads 0
@@ -283,7 +426,7 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 puts "Leaf padding: $pads delay cells ahead of [llength $leaves] leaves"
-report_branches $branches "Late arrival at the slow corner, after padding with $pads cells"
+report_branches $branches "Late arrival at the slow corner, after padding with $pads cells" 1
 report_clock_latency -clocks {clk_phy clk_fab clk_ring} -digits 1 >> $::env(REPORTS_DIR)/4_clock_branches.rpt
 
 # HOLD CELLS

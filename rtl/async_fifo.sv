@@ -1,4 +1,5 @@
-// Dual-clock FIFO of flops with Gray-coded occupancy counts.
+// Dual-clock FIFO of flops with Gray-coded occupancy counts, of a depth that
+// is a power of two.
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16
@@ -19,17 +20,22 @@ module async_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] rlevel
 );
 
-  // counts run modulo a power of two of at least twice the depth, so any depth works
-  localparam int CW = $clog2(DEPTH) + 1;
+  // Counts run modulo twice the depth, a power of two. The read and write
+  // addresses are the counts' low bits, and each count's top bit is held
+  // once, in its Gray register (a count and its Gray code share their top
+  // bit), so that no register repeats another. Every instance's DEPTH is a
+  // power of two of at least 2 (2, 4, 8 and 16).
   localparam int AW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int CW = AW + 1;
 
   logic [WIDTH-1:0] mem_q [DEPTH];
   logic [CW-1:0]    wgray_q;
   logic [CW-1:0]    rgray_q;
 
   // WRITE SIDE
-  logic [CW-1:0] wcount_q;
-  logic [AW-1:0] waddr_q;
+  logic [AW-1:0] wcount_q;     // low bits of the write count: the write address
+  logic [CW-1:0] wcount;
+  logic [CW-1:0] wnext;
   logic [CW-1:0] rgray_w;
   logic [CW-1:0] rcount_w;
   logic [CW-1:0] wused;
@@ -47,7 +53,9 @@ module async_fifo #(
       rcount_w[i] = rcount_w[i+1] ^ rgray_w[i];
   end
 
-  assign wused  = wcount_q - rcount_w;
+  assign wcount = {wgray_q[CW-1], wcount_q};
+  assign wnext  = wcount + 1'b1;
+  assign wused  = wcount - rcount_w;
   assign wready = !wrst && (wused < CW'(DEPTH));
   assign wpush  = wvalid && wready;
   assign wlevel = wused[$clog2(DEPTH+1)-1:0];
@@ -56,21 +64,20 @@ module async_fifo #(
     if (wrst) begin
       wcount_q <= '0;
       wgray_q  <= '0;
-      waddr_q  <= '0;
     end else if (wpush) begin
-      wcount_q <= wcount_q + 1'b1;
-      wgray_q  <= (wcount_q + 1'b1) ^ ((wcount_q + 1'b1) >> 1);
-      waddr_q  <= (waddr_q == AW'(DEPTH - 1)) ? '0 : waddr_q + 1'b1;
+      wcount_q <= wnext[AW-1:0];
+      wgray_q  <= wnext ^ (wnext >> 1);
     end
   end
 
   always_ff @(posedge wclk)
     if (wpush)
-      mem_q[waddr_q] <= wdata;
+      mem_q[wcount_q] <= wdata;
 
   // READ SIDE
-  logic [CW-1:0] rcount_q;
-  logic [AW-1:0] raddr_q;
+  logic [AW-1:0] rcount_q;     // low bits of the read count: the read address
+  logic [CW-1:0] rcount;
+  logic [CW-1:0] rnext;
   logic [CW-1:0] wgray_r;
   logic [CW-1:0] wcount_r;
   logic [CW-1:0] rused;
@@ -87,20 +94,20 @@ module async_fifo #(
       wcount_r[i] = wcount_r[i+1] ^ wgray_r[i];
   end
 
-  assign rused  = wcount_r - rcount_q;
+  assign rcount = {rgray_q[CW-1], rcount_q};
+  assign rnext  = rcount + 1'b1;
+  assign rused  = wcount_r - rcount;
   assign rvalid = !rrst && (rused != '0);
-  assign rdata  = mem_q[raddr_q];
+  assign rdata  = mem_q[rcount_q];
   assign rlevel = rused[$clog2(DEPTH+1)-1:0];
 
   always_ff @(posedge rclk) begin
     if (rrst) begin
       rcount_q <= '0;
       rgray_q  <= '0;
-      raddr_q  <= '0;
     end else if (rvalid && rready) begin
-      rcount_q <= rcount_q + 1'b1;
-      rgray_q  <= (rcount_q + 1'b1) ^ ((rcount_q + 1'b1) >> 1);
-      raddr_q  <= (raddr_q == AW'(DEPTH - 1)) ? '0 : raddr_q + 1'b1;
+      rcount_q <= rnext[AW-1:0];
+      rgray_q  <= rnext ^ (rnext >> 1);
     end
   end
 

@@ -38,11 +38,21 @@ module lane_phy_tx #(
   logic [1:0]    vec_index_q;
   logic [1:0]    vec_loaded_q;
   logic          vec_load;
+  logic          vec_free;
+  logic          vec_restart;
+  logic          vec_stale_q;
+  logic [1:0]    vec_base;
   logic          vector_done_q;
   logic [LW-1:0] start_level_q;
   logic [21:0]   psdu_words;
 
-  assign vec_load       = vec_fifo_valid && (!txvec_valid || txvec_ready);
+  // A clk_core reset restarts the word count at the next word boundary. A
+  // word held at the PHY across the reset stays valid until it is taken,
+  // and the count restarts when it goes (vec_stale_q remembers the reset).
+  assign vec_free       = !txvec_valid || txvec_ready;
+  assign vec_restart    = core_gone || vec_stale_q;
+  assign vec_base       = vec_restart ? 2'd0 : vec_loaded_q;
+  assign vec_load       = vec_fifo_valid && vec_free;
   assign vec_fifo_ready = vec_load;
   assign txvec_first    = (vec_index_q == 2'd0);
   assign txvec_last     = (vec_index_q == 2'd3);
@@ -52,15 +62,18 @@ module lane_phy_tx #(
     if (rst) begin
       txvec_valid  <= 1'b0;
       vec_loaded_q <= '0;
+      vec_stale_q  <= 1'b0;
     end else begin
       if (txvec_valid && txvec_ready)
         txvec_valid <= 1'b0;
       if (vec_load) begin
         txvec_valid  <= 1'b1;
-        vec_loaded_q <= vec_loaded_q + 2'd1;
-      end
-      if (core_gone && !txvec_valid)
+        vec_loaded_q <= vec_base + 2'd1;
+      end else if (vec_restart && vec_free) begin
         vec_loaded_q <= '0;
+      end
+      if (vec_restart)
+        vec_stale_q <= !vec_free;
     end
   end
 
@@ -68,13 +81,13 @@ module lane_phy_tx #(
     if (rst)
       vec_index_q <= '0;
     else if (vec_load)
-      vec_index_q <= vec_loaded_q;
+      vec_index_q <= vec_base;
   end
 
   always_ff @(posedge clk) begin
     if (vec_load) begin
       txvec_data  <= vec_fifo_data;
-      if (vec_loaded_q == 2'd2)
+      if (vec_base == 2'd2)
         start_level_q <= (psdu_words < 22'(DEPTH / 2)) ? LW'(psdu_words) : LW'(DEPTH / 2);
     end
   end
@@ -92,7 +105,8 @@ module lane_phy_tx #(
   logic       next_ready;
   logic       load_word;
   logic       load_abort;
-  logic [3:0] sent_q;
+  logic [2:0] sent_q;        // low bits of the sent count; its top bit is sent_gray[3]
+  logic [3:0] sent_next;
   logic [1:0] done_delay_q;
 
   assign taken      = tx_valid && tx_ready;
@@ -171,7 +185,10 @@ module lane_phy_tx #(
   end
 
   // SENT COUNT AND PPDU END, back to clk_core
+  // The count and its Gray code share their top bit, which is held once.
   logic mpdu_end_q;
+
+  assign sent_next = {sent_gray[3], sent_q} + 4'd1;
 
   always_ff @(posedge clk) begin
     if (load_word)
@@ -188,8 +205,8 @@ module lane_phy_tx #(
       done_toggle  <= 1'b0;
     end else begin
       if (taken && mpdu_end_q) begin
-        sent_q    <= sent_q + 4'd1;
-        sent_gray <= (sent_q + 4'd1) ^ ((sent_q + 4'd1) >> 1);
+        sent_q    <= sent_next[2:0];
+        sent_gray <= sent_next ^ (sent_next >> 1);
       end
       // the end flips two cycles after the last count so that clk_core never sees it first
       done_delay_q <= {done_delay_q[0], taken && tx_last};

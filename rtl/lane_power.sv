@@ -11,7 +11,8 @@ module lane_power (
   output logic [7:0] headroom
 );
 
-  logic signed [9:0]  path_loss_q;
+  // ap_tx_power - 20 - rssi lies in -147 .. 171, which nine bits hold
+  logic signed [8:0]  path_loss_q;
   logic signed [10:0] wanted_q;
   logic               full_q;
   logic signed [10:0] raised_q;
@@ -24,7 +25,7 @@ module lane_power (
   // the minimum is applied first, so the maximum wins when the two cross
   always_ff @(posedge clk) begin
     if (run) begin
-      path_loss_q <= 10'(ap_tx_power) - 10'sd20 - 10'(signed'(rssi));
+      path_loss_q <= 9'(ap_tx_power) - 9'sd20 - 9'(signed'(rssi));
       wanted_q    <= 11'(path_loss_q) + 11'(target) - 11'sd110;
       full_q      <= (target == 7'd127);
       if (full_q)

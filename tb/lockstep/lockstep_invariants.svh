@@ -13,23 +13,7 @@
     if (invariant_failures <= PRINTED) $display("LOCKSTEP INVARIANT %s", text);
   endfunction
 
-  // binary count and Gray count share their top bit
-  `define LOCKSTEP_SAME_TOP(path, binary, gray) \
-    invariant(`"path.binary and gray top bit`", \
-              rtl.path.binary == twin.path.binary && rtl.path.gray == twin.path.gray, \
-              rtl.path.binary[$bits(rtl.path.binary) - 1] == rtl.path.gray[$bits(rtl.path.gray) - 1]);
-
   `define LOCKSTEP_LANE(lane) \
-    `LOCKSTEP_SAME_TOP(lane.u_rx_fifo, wcount_q, wgray_q) \
-    `LOCKSTEP_SAME_TOP(lane.u_rx_fifo, rcount_q, rgray_q) \
-    `LOCKSTEP_SAME_TOP(lane.u_tx_fifo, wcount_q, wgray_q) \
-    `LOCKSTEP_SAME_TOP(lane.u_tx_fifo, rcount_q, rgray_q) \
-    `LOCKSTEP_SAME_TOP(lane.u_vec_fifo, wcount_q, wgray_q) \
-    `LOCKSTEP_SAME_TOP(lane.u_vec_fifo, rcount_q, rgray_q) \
-    `LOCKSTEP_SAME_TOP(lane.u_phy_tx, sent_q, sent_gray) \
-    invariant(`"lane.u_power.path_loss_q sign in bits 9 and 8`", \
-              rtl.lane.u_power.path_loss_q == twin.lane.u_power.path_loss_q, \
-              rtl.lane.u_power.path_loss_q[9] == rtl.lane.u_power.path_loss_q[8]); \
     invariant(`"lane.u_build.delim_q signature 0x4E and bits 1:0 zero`", \
               rtl.lane.u_build.delim_q == twin.lane.u_build.delim_q, \
               rtl.lane.u_build.delim_q[31:24] == 8'h4E && rtl.lane.u_build.delim_q[1:0] == 2'b00); \
@@ -42,8 +26,6 @@
     `LOCKSTEP_LANE(u_lane0)
     `LOCKSTEP_LANE(u_lane1)
     `LOCKSTEP_LANE(u_lane2)
-    `LOCKSTEP_SAME_TOP(u_prefetch.u_pay_fifo, wcount_q, wgray_q)
-    `LOCKSTEP_SAME_TOP(u_prefetch.u_pay_fifo, rcount_q, rgray_q)
   endfunction
 
   always @(posedge clk_core) if (armed) check_invariants();
