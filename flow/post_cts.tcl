@@ -327,29 +327,48 @@ report_branches $branches "Late arrival at the slow corner, as built"
 # (most of it, 11 to 43 ps, already at the branch buffer), and 1,364 of them
 # fell under the 270 ps floor. Neither one wire model for the whole tree nor
 # the global router's parasitics (which also take the single width) matched
-# the routed trunk better than to 9 ps a branch. So each branch's earliest
-# register is taken as routed r09 measured it against this estimate: the
-# table below, with their mean for a branch not in it. Floor and ceiling are
-# set on that expected routed arrival: 290 and 335 ps, 20 and 15 ps inside
-# the plan's 270 to 350 ps window, or the latest register if that is later.
-set ::trunk_gain {
-  clk_config_part0 32.3 clk_fill_part0 15.4 clk_fill_part1 13.6
-  clk_lane0_part0 35.3 clk_lane0_part1 34.7 clk_lane0_part2 23.0 clk_lane0_part3 32.4
-  clk_lane1_part0 42.0 clk_lane1_part1 41.9 clk_lane1_part2 25.1 clk_lane1_part3 17.3
-  clk_lane1_part4 39.5 clk_lane1_part5 37.0
-  clk_lane2_part0 30.9 clk_lane2_part1 28.9 clk_lane2_part2 28.9 clk_lane2_part3 19.6
-  clk_lane2_part4 16.8
-  clk_select_part0 27.2 clk_select_part1 27.1 clk_select_part2 25.4 clk_select_part3 14.3
-  clk_stage_part0 41.8 clk_stage_part1 42.4 clk_stage_part2 45.2 clk_stage_part3 36.5
-  clk_stage_part4 39.3 clk_stage_part5 34.2
-}
-set ::mean_gain 30.3
-
-proc branch_gain {name} {
-  if {[dict exists $::trunk_gain $name]} {
-    return [dict get $::trunk_gain $name]
+# the routed trunk better than to 9 ps a branch. The gain grows with the
+# trunk's length from the clk_core pin to the branch buffer: over r09's 28
+# branches, 7.4 ps plus 0.124 ps a micron, within 6.4 ps (standard
+# deviation) and 11.7 ps at worst. Floor and ceiling are set on the expected
+# routed arrival, the estimate less that gain: 290 and 335 ps, 20 and 15 ps
+# inside the plan's 270 to 350 ps window, or the latest register if later.
+proc trunk_length {net} {
+  set inst [[$net getFirstOutput] getInst]
+  set length 0
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set up [$input getNet]
+    lassign [$inst getLocation] x y
+    set driver [$up getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$up getBTerms] {
+        set box [$bterm getBBox]
+        set length [expr {$length + abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+      }
+      break
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] up_x up_y
+    set length [expr {$length + abs($up_x - $x) + abs($up_y - $y)}]
   }
-  return $::mean_gain
+  return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set ::branch_gains [dict create]
+proc branch_gain {name} {
+  if {![dict exists $::branch_gains $name]} {
+    set length [trunk_length [[ord::get_db_block] findNet $name]]
+    dict set ::branch_gains $name [expr {7.4 + 0.124 * $length}]
+    puts [format "Trunk gain: %s, %.1f um of trunk, %.1f ps" $name $length [dict get $::branch_gains $name]]
+  }
+  return [dict get $::branch_gains $name]
 }
 
 proc leaf_arrivals {leaf} {
