@@ -39,7 +39,7 @@ module lane_build #(
   // status entry per claim
   input  logic                status_full,
   output logic                status_push,
-  output logic [48:0]         status_entry,
+  output logic [47:0]         status_entry,   // the status entry less its TID bit 3, which is 0
 
   // payload reader
   input  logic                align_busy,
@@ -182,7 +182,7 @@ module lane_build #(
   assign won         = claim_valid && claim_won;
 
   assign status_push  = won;
-  assign status_entry = {aci_q, 1'b0, cand_meta_q[48:46], cand_meta_q[61:50], cand_place_q[13:0],
+  assign status_entry = {aci_q, cand_meta_q[48:46], cand_meta_q[61:50], cand_place_q[13:0],
                          cand_meta_q[62], cand_idx_q};
 
   // CURRENT MPDU

@@ -7,7 +7,7 @@ module lane_status #(
   input  logic        clk_en,
 
   input  logic        push,
-  input  logic [48:0] entry,        // ACI, TID, sequence, length, retry, ring index
+  input  logic [47:0] entry,        // ACI, TID (bits 2:0), sequence, length, retry, ring index
   output logic        full,
   output logic        empty,
   input  logic        sent,         // one cycle: the oldest unsent MPDU left the PHY
@@ -20,7 +20,10 @@ module lane_status #(
 
   localparam int DEPTH = 8;
 
-  logic [48:0] entry_q [DEPTH];
+  // A TID is 3 bits wide, and the report's TID field is 4, so bit 3 is
+  // added as 0 on the way out rather than stored.
+  logic [47:0] entry_q [DEPTH];
+  logic [47:0] oldest;
   logic [3:0]  write_q;
   logic [3:0]  sent_q;
   logic [3:0]  read_q;
@@ -34,7 +37,8 @@ module lane_status #(
   assign report_sent  = (read_q != sent_q);
   assign report_abort = !report_sent && (read_q != abort_q);
   assign sts_valid    = (report_sent || report_abort) && clk_en;
-  assign sts_data     = {report_sent ? 4'd1 : 4'd2, LINK, entry_q[read_q[2:0]], 9'b0};
+  assign oldest       = entry_q[read_q[2:0]];
+  assign sts_data     = {report_sent ? 4'd1 : 4'd2, LINK, oldest[47:46], 1'b0, oldest[45:0], 9'b0};
   assign pop          = sts_valid && sts_ready;
 
   always_ff @(posedge clk) begin

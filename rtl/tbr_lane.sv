@@ -375,7 +375,7 @@ module tbr_lane #(
   logic        status_full;
   logic        status_empty;
   logic        status_push;
-  logic [48:0] status_entry;
+  logic [47:0] status_entry;
 
   lane_status #(
     .LINK (LINK)

@@ -16,11 +16,7 @@
   `define LOCKSTEP_LANE(lane) \
     invariant(`"lane.u_build.delim_q signature 0x4E and bits 1:0 zero`", \
               rtl.lane.u_build.delim_q == twin.lane.u_build.delim_q, \
-              rtl.lane.u_build.delim_q[31:24] == 8'h4E && rtl.lane.u_build.delim_q[1:0] == 2'b00); \
-    for (int entry = 0; entry < 8; entry++) \
-      invariant(`"lane.u_status.entry_q bit 46 (TID bit 3) zero`", \
-                rtl.lane.u_status.entry_q[entry] == twin.lane.u_status.entry_q[entry], \
-                rtl.lane.u_status.entry_q[entry][46] == 1'b0);
+              rtl.lane.u_build.delim_q[31:24] == 8'h4E && rtl.lane.u_build.delim_q[1:0] == 2'b00);
 
   function automatic void check_invariants();
     `LOCKSTEP_LANE(u_lane0)
