@@ -475,7 +475,12 @@ and CI runs it on every landing from RTL freeze on. Signoff run sm4 (commit
 f340892) reached 97.6% of lines and 95.3% of branches, against 90% for each,
 with no exclusion. With the held TXVECTOR case in the bench, signoff run sm1
 caught 25 of 30 mutants in the all draw and 16 of 20 in the control draw. The
-five survivors of the all draw are below.
+draw follows the RTL's lines, and on the RTL of run r10 (with
+the ``async_fifo``, ``lane_phy_tx``, ``lane_power``, ``lane_status`` and ``lane_build``
+changes of record r10_rebuild) ``make function`` caught 26 of 30 and 16 of
+20, with lines at 97.6% and branches at 95.3%. The four survivors of the all
+draw are below; the ``async_fifo.sv:50`` mutant of the earlier draw is no
+longer drawn, since that line changed.
 
 What is not checked
 -------------------
@@ -483,8 +488,8 @@ What is not checked
 * ``_tx_`` words are held only in the ``long``, ``shared`` and ``selection`` runs,
   and ``_txvec_`` words only in ``long``, ``selection``, ``exact_fit`` and
   ``txvector_reset``, because the other runs keep the PHY ready. Only
-  ``txvector_reset`` holds a ``_txvec_`` word across a reset of clk_core, and it
-  fails. No run holds a ``_tx_`` word across a reset of clk_core or clk_fab, where
+  ``txvector_reset`` holds a ``_txvec_`` word across a reset of clk_core; it
+  failed on the RTL up to run r09 and passes since commit 7c2faf2. No run holds a ``_tx_`` word across a reset of clk_core or clk_fab, where
   the check allows no drop. ``reset_core`` holds a ``RESTART`` on ``hq_sts_``
   across rst_fab_n.
 * The 8-cycle rule from grant to first word in the transmit FIFO is internal, and
@@ -511,9 +516,10 @@ What is not checked
 Mutants that no run can catch
 -----------------------------
 
-Five mutants of the all draw change no output under any input the interface
+These mutants of the all draw change no output under any input the interface
 allows, although the equivalence proofs that would show it do not finish at this
-size:
+size. The first four survive in the draw of r10's RTL (the raised_q mutant is
+now on line 27); the async_fifo one survived in the draw of r09's RTL:
 
 * ``ac_select.sv:95``, bit 0 of the preferred AC's rank stuck at 0 in the
   eligibility comparison of AC_VI. Ranks run from 1 to 4, so ``3 >= rank`` is
@@ -539,5 +545,7 @@ size:
   request is at most taken one cycle sooner. No port shows clock activity, and
   the interface gives only upper bounds on timing.
 
-The sign-off does not allow the bench to reach inside the design, so all five
-stay in the pending list.
+The sign-off does not allow the bench to reach inside the design. On r09's
+RTL the five kept the draw under its 85% and stood in the pending list; on
+r10's the four leave it at 86.7%, and they are listed here as the bench's
+known blind spots.

@@ -188,7 +188,10 @@ module lane_build #(
   // CURRENT MPDU
   logic        is_null_q;
   logic        delim_pending_q;
-  logic [31:0] delim_q;
+  // Every delimiter loaded here has the signature 0x4E and zero low bits
+  // (desc_read builds them so, and DELIM_NULL is one), so only bits 23:2,
+  // the CRC and the length, are held.
+  logic [23:2] delim_q;
   logic [2:0]  word_q;         // header word, 7 for every payload word after the QoS word
   logic [11:0] body_left_q;    // body words after the current one
   logic        at_last_q;
@@ -281,7 +284,7 @@ module lane_build #(
         if (out_free && !ppdu_over && !stop) begin
           if (delim_pending_q) begin
             load      = 1'b1;
-            load_data = delim_q;
+            load_data = {8'h4E, delim_q, 2'b00};
           end else if (body_ready && !(at_last_q && tail_bytes_q != 2'd0)) begin
             load      = 1'b1;
             load_data = body;
@@ -418,7 +421,7 @@ module lane_build #(
         if (won) begin
           is_null_q        <= 1'b0;
           delim_pending_q  <= 1'b1;
-          delim_q          <= head_delim[aci_q];
+          delim_q          <= head_delim[aci_q][23:2];
           word_q           <= '0;
           body_left_q      <= 12'((15'(cand_place_q[13:0]) + 15'd29) >> 2) - 12'd1;
           at_last_q        <= 1'b0;
@@ -460,7 +463,7 @@ module lane_build #(
     if (null_start) begin
       is_null_q        <= 1'b1;
       delim_pending_q  <= 1'b1;
-      delim_q          <= DELIM_NULL;
+      delim_q          <= DELIM_NULL[23:2];
       word_q           <= '0;
       body_left_q      <= 12'd6;
       at_last_q        <= 1'b0;

@@ -13,15 +13,10 @@
     if (invariant_failures <= PRINTED) $display("LOCKSTEP INVARIANT %s", text);
   endfunction
 
-  `define LOCKSTEP_LANE(lane) \
-    invariant(`"lane.u_build.delim_q signature 0x4E and bits 1:0 zero`", \
-              rtl.lane.u_build.delim_q == twin.lane.u_build.delim_q, \
-              rtl.lane.u_build.delim_q[31:24] == 8'h4E && rtl.lane.u_build.delim_q[1:0] == 2'b00);
-
+  // Since run r10 the RTL holds no register that repeats another or stays
+  // constant from reset (tb/lockstep/README.rst), and no relation is left
+  // to check. The hook stays for any that a later change brings.
   function automatic void check_invariants();
-    `LOCKSTEP_LANE(u_lane0)
-    `LOCKSTEP_LANE(u_lane1)
-    `LOCKSTEP_LANE(u_lane2)
   endfunction
 
   always @(posedge clk_core) if (armed) check_invariants();
