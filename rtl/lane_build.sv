@@ -192,6 +192,9 @@ module lane_build #(
   // (desc_read builds them so, and DELIM_NULL is one), so only bits 23:2,
   // the CRC and the length, are held.
   logic [23:2] delim_q;
+  logic [31:0] head_word;       // the granted AC's delimiter
+
+  assign head_word = head_delim[aci_q];
   logic [2:0]  word_q;         // header word, 7 for every payload word after the QoS word
   logic [11:0] body_left_q;    // body words after the current one
   logic        at_last_q;
@@ -421,7 +424,7 @@ module lane_build #(
         if (won) begin
           is_null_q        <= 1'b0;
           delim_pending_q  <= 1'b1;
-          delim_q          <= head_delim[aci_q][23:2];
+          delim_q          <= head_word[23:2];
           word_q           <= '0;
           body_left_q      <= 12'((15'(cand_place_q[13:0]) + 15'd29) >> 2) - 12'd1;
           at_last_q        <= 1'b0;

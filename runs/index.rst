@@ -21,6 +21,7 @@ r07a  (none)     global route   --           --           --      949 edges  -- 
 r07   b0e94cc    GDS            -1.1 ps      -2.2 ps      +2.9 ps 0          0     12,711       92,612
 r08   (none)     clock tree     --           --           --      --         --    --           --
 r09   f557ae9+   GDS            +14.7 ps     0            +2.8 ps 0          0     12,668       --
+r10   efd5b60    GDS            +7.7 ps      0            -1.1 ps 0          0     12,616       84,338
 ===== ========== ============== ============ ============ ======= ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -68,3 +69,8 @@ r09   f557ae9+   GDS            +14.7 ps     0            +2.8 ps 0          0  
   hook of 1856ec6). WNS and hold are the ECO stage's, with the flow's
   extraction; the area is signoff s09's. Signoff run s09 on its GDS (record
   r09_rebuild).
+* r10: ``make signoff NUM_CORES=12`` in a clean clone of commit efd5b60, from
+  synthesis to GDS, with the whole signoff run s10 and the own checks on its
+  routed database (record r10_rebuild). WNS and hold are signoff's at SS;
+  hold misses by 1.1 ps on one scan path. Cells are synthesised standard
+  cells; area is signoff's cell area. Release 1.0.

@@ -1,7 +1,7 @@
 r10: rebuild from a clean checkout
 ==================================
 
-``make signoff NUM_CORES=12`` in a fresh clone of commit ae03bb6, with
+``make signoff NUM_CORES=12`` in a fresh clone of commit efd5b60, with
 build/ a link to an empty folder: synthesis, floorplan, placement, the tree,
 global and detailed route, the ECO stage, fill and GDS, then side by side
 the whole signoff run (s10) and the hand-off views followed by the project's
@@ -91,4 +91,78 @@ above zero, up to a hold of 5 ps. On a copy of r09 it swapped three
 Results
 -------
 
-RESULTS
+Synthesis to GDS (07:11 to 10:13 UTC):
+
+* Synthesis: 84,346 cells (84,338 standard), 13,084 flops. The RTL
+  comparison of its netlist (rtl10c) passes, 7 of 7.
+* Tree: 236 stray register pins moved to a leaf, 16 leaf nets split, 730
+  delay cells ahead of 425 leaves; expected routed window 282.1 to 313.8 ps
+  (estimate 294.9 to 357.1 ps).
+* Global route: no overflow (M2 47.6%, M3 41.2%, M4 31.0%, M5 14.4%, M6
+  23.3%, M7 3.2%); setup and hold +20.0 ps, the repair margins.
+* Detailed route: 24,706, 2,671, 1,623, 29, 2, 1, 1, 0 markers over eight
+  passes, 1 h 38 min at 12 threads, 32.9 GB at peak; 617,956 um of wire and
+  928,481 vias.
+* ECO stage: setup +7.7 ps, hold -1.1 ps, four pins over the slew limit
+  (worst 335 ps against 320). Two swaps to the faster twin (an INVx1 and a
+  BUFx2) cleared the slew pins; the hold path has no gate, so the hold swaps
+  found nothing. No wire changed.
+
+Signoff run s10 (whole, 12 jobs, 42 min): SIGNOFF FAIL, 27 passed, failed:
+slack.
+
+.. code-block:: text
+
+    FAIL  slack        34 of 36 items passed
+          fail hold/func/SS: -0.001136 ns, u_desc.g_aci[0].gap_q[12]$_DFFE_PP_/QN to
+               u_prefetch.u_core.written_row[14]$_SDFFE_PP0P_/SI; 1 of 26909 endpoints miss
+          fail hold/shift/SS: the same path
+    PASS  rtl          7 of 7 items passed
+    PASS  clocks       28 of 28 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    figures: synth_cells=84338 cell_area_um2=12616 wire_length_um=6.1796e+05 power_mw=62.69
+             setup_slack_ns=0.007655 hold_slack_ns=-0.001136
+
+Own checks on the routed database with its SPEF (``make signoff-checks``):
+
+.. code-block:: text
+
+    PASS window             0 of 10099 sinks outside the window (rule 270 to 350 ps)
+    PASS insertion          318.9 ps at u_lane2.u_trigger.user[46]$_DFFE_PP_/CLK (rule at most 350 ps)
+    PASS skew               44.5 ps, from 274.4 ps at u_desc.g_aci[2].u_cache.u_ram/rclk (rule at most 80 ps)
+    PASS gated share        9779 of 10091 clk_core flops (96.91%) behind a regional gate
+    PASS SLVT share         979 of 91419 standard cells (1.07%) on SLVT
+    gate enables            40 of 40 pass, least 173.8 ps (g_fill hold FF)
+    PASS scan capture: 13084 flops in 8 chains, 16 patterns
+    PASS scan shift: 8 chains
+    views-check             every row passes; largest optimism 7.3 ps (FF setup, scan_out[5])
+    FAIL four_state: Icarus could not build the bench
+
+The routed window sits where the padding aimed it: every region's earliest
+register lies 274.4 to 293.3 ps, against an expected 282.1 ps at the bottom,
+so the trunk-gain model was within 8 ps. The four-state bench failed to build
+because Icarus does not take ``head_delim[aci_q][23:2]`` (a part select behind
+a variable index), which the delimiter change brought in. The select now goes
+through a named word; ``make four-state`` passes on that RTL, and signoff's
+``rtl`` check of r10's routed netlist against it passes (rtl10r). The layout
+was not rebuilt for it.
+
+``make lockstep`` on r10's netlists: the synthesised netlist over the twelve
+cases from three random starts and the routed one from one, every output
+equal on every edge.
+
+Hold at SS
+~~~~~~~~~~
+
+The path launches from ``u_desc.g_aci[0].gap_q[12]`` on g_stage's part0 leaf
+(247.6 ps early at SS) and captures at ``u_prefetch.u_core.written_row[14]``
+on g_fill's part0 leaf behind five delay cells (304.1 ps late): two
+neighbours on scan chain 0, QN straight into SI. Both leaves lie inside the
+window; the 56 ps between them is the window's spread at those two regions.
+Hold repair after the tree left +20 ps on the estimate, and routing took it
+back. The ECO stage's swaps take gates only, and this path has none; a
+slower twin of the launching flop (its clock-to-output at SS grows by some
+ps at R) or a hold buffer on the SI net, routed by the ECO stage, is the next
+step.
