@@ -50,8 +50,15 @@ shift and scan capture pass on all 13,084 flops; every row of
 Release bars
 ------------
 
-``signoff run signoff/tbr.toml --release -j 4`` ran once on the same build,
-from 10:08 UTC, beside the plain run. Its verdict as it stands: RELEASE_VERDICT
+``signoff run signoff/tbr.toml --release -j 4`` was started once on the same
+build at 10:08 UTC, beside the plain run, and had not ended when this
+release was written (11:14 UTC), so it has no verdict yet. Of its checks,
+slack had failed on the same hold miss (34 of 36 items), and size, design,
+structure, placement, coverage, equiv, grid, crossings, lvs, bench, power,
+parasitics, electrical, corners, routing, ir and macros had passed; drc,
+clocks, sdc, constrained, exceptions, mutants, gatesim, rtl, goals and record
+were still running or waiting. With the hold miss it cannot end in a pass:
+the release bars allow no open item.
 
 Figures
 -------
