@@ -1,5 +1,7 @@
 # FLOW SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
+# vars.sh takes the current folder for an unset FLOW_HOME
+export FLOW_HOME
 NUM_CORES ?= 8
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/tbr_top/base

@@ -282,6 +282,15 @@ proc worst_path_gates {{delay max}} {
     set net [$iterm getNet]
     set register [expr {[$master isSequential] || [$master isBlock]}]
     if {!$first && ($register || ($net ne "NULL" && [$net getSigType] eq "CLOCK"))} {
+      # A hold path may hold no gate at all (run r10's worst hold path at SS,
+      # a scan path from one flop's QN straight to the next flop's SI). Its
+      # launching flop is then the one cell that can slow the path: a slower
+      # twin of the flop adds clock-to-output delay and leaves its clock pin
+      # and every wire as they are. Clock gates and macros are never taken.
+      if {$delay eq "min" && [$master isSequential] && ![$master isBlock]
+          && [string match {*DF*} [$master getName]] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+        dict set gates [$inst getName] $inst
+      }
       break
     }
     set first 0
@@ -319,8 +328,9 @@ while {[worst_slack -max] < 0 && $setup_swaps < 20} {
 }
 
 # Hold: one swap at a time on the worst hold path, to the slower twin of a
-# gate (SL to L, L to R), that gains the most hold and keeps setup at or
-# above zero, or at the routed setup if that was already negative. Swaps go
+# gate (SL to L, L to R) or of the path's launching flop, that gains the most
+# hold and keeps setup at or above zero, or at the routed setup if that was
+# already negative. Swaps go
 # on to a hold of 5 ps where they can: on run r09 this stage timed the worst
 # hold path 0.4 ps better than the sign-off did (-1.0 against -1.4 ps).
 set setup_floor [expr {min(0.0, [worst_slack -max])}]

@@ -159,7 +159,7 @@ Hold at SS
 The path launches from ``u_desc.g_aci[0].gap_q[12]`` on g_stage's part0 leaf
 (247.6 ps early at SS) and captures at ``u_prefetch.u_core.written_row[14]``
 on g_fill's part0 leaf behind five delay cells (304.1 ps late): two
-neighbours on scan chain 0, QN straight into SI. Both leaves lie inside the
+neighbours on scan chain 3 (flops 1,340 and 1,341), QN straight into SI. Both leaves lie inside the
 window; the 56 ps between them is the window's spread at those two regions.
 Hold repair after the tree left +20 ps on the estimate, and routing took it
 back. The ECO stage's swaps take gates only, and this path has none; a

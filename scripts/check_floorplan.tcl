@@ -486,7 +486,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$length == 0 && $problem ne ""} {
     set problem "not stitched ($problem)"
   }
-  if {[string match *meta_q* $last]} {
+  # A synchroniser's first stage is the meta_q flop of sync_bit or
+  # reset_sync. The data register cand_meta_q (candidate metadata) is none.
+  if {[regexp {(^|\.)meta_q\$} $last]} {
     set problem "ends on the synchroniser stage $last"
   }
   lappend lengths $length

@@ -107,8 +107,9 @@ Open (each in signoff/pending with its figure, or below):
 * Size: 84,338 synthesised standard cells against the requirements' estimate
   of about 50,000, with `PHY_FIFO_DEPTH` at its lower bound; the plan's table
   of cells per unit (doc/plan.rst, Synthesised size per unit) shows the lanes
-  at 1.7 times their estimate. The locked `cells = 100000` is the size check's
-  ceiling, and the size check passes.
+  at 1.7 times their estimate. The locked `cells = 100000` is the planned
+  count, which the size check allows up to 1.5 times; it passes with 75,919
+  cells, buffers and ties aside (s10).
 * The integration notes (doc/integration.rst) still carry the figures of r07
   and its views; the views of r10 pass their read-back.
 * The mutants that survive (four of the all draw) change no output that the
