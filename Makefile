@@ -49,8 +49,9 @@ ROUTED_ODB ?=
 check-floorplan:
 	ROUTED_ODB=$(ROUTED_ODB) openroad -exit -no_splash scripts/check_floorplan.tcl -log $(REPORTS)/check_floorplan.log
 
-# The check must reject settings that break a rule: here a copy of the flow
-# settings that lets signals onto M8.
+# The check must reject settings that break a rule: a copy of the flow
+# settings that lets signals onto M8, a bank moved off the M4 tracks, and a
+# chain that ends on a synchroniser's first stage.
 check-floorplan-rejects:
 	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(OBJECTS)/config_wrong.mk
 	if FLOW_CONFIG=$(OBJECTS)/config_wrong.mk openroad -exit -no_splash scripts/check_floorplan.tcl; then \
@@ -68,6 +69,11 @@ check-floorplan-rejects:
 		'write_db $(OBJECTS)/off_track/3_3_place_gp.odb' | openroad -exit -no_splash /dev/stdin
 	! FLOW_RESULTS=$(OBJECTS)/off_track openroad -exit -no_splash scripts/check_floorplan.tcl > $(OBJECTS)/off_track/check.log
 	grep "^FAIL macro pins on M4 tracks" $(OBJECTS)/off_track/check.log
+	mkdir -p $(OBJECTS)/sync_end
+	cp $(RESULTS)/2_1_floorplan.odb $(OBJECTS)/sync_end/
+	IN_ODB=$(PLACED) OUT_ODB=$(OBJECTS)/sync_end/3_3_place_gp.odb openroad -exit -no_splash tests/floorplan/sync_end_probe.tcl
+	! FLOW_RESULTS=$(OBJECTS)/sync_end openroad -exit -no_splash scripts/check_floorplan.tcl > $(OBJECTS)/sync_end/check.log
+	grep "^FAIL scan chain 7 .*ends on the synchroniser stage" $(OBJECTS)/sync_end/check.log
 
 # The routed part of the corridor rule must reject a database with one wire
 # in a corridor. Any database serves, since the probe brings its own wire.
