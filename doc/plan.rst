@@ -350,7 +350,7 @@ hierarchy kept: the same slang front end, the same ``SYNTH_ARGS``
 (``-noabc -nofsm -nordff``) and the same LVT cells, then Yosys's statistics
 per module with each unit's submodules added in. The table below was written
 by that target (scripts/analysis/unit_size.tcl and
-scripts/analysis/unit_size.py) on the RTL of run r10 (commit efd5b60). Cells are standard cells,
+scripts/analysis/unit_size.py) on the RTL of run r11 (commit fefa6c2). Cells are standard cells,
 without the eight macros. The last column gives the flops of the flat netlist,
 which keep their RTL names and so can be given to units, where its logic cells
 cannot.
@@ -358,9 +358,9 @@ cannot.
 =================== ============= ================= ===== ====== ===========
 unit                planned cells synthesised cells ratio flops  flops, flat
 =================== ============= ================= ===== ====== ===========
-``tbr_lane`` x3     34,500        58,541            1.7   8,409  8,271
+``tbr_lane`` x3     34,500        58,726            1.7   8,409  8,271
 ``prefetch``        5,000         14,625            2.9   1,856  1,856
-``desc_read``       1,500         5,822             3.9   852    714
+``desc_read``       1,500         5,878             3.9   852    714
 ``stage_xbar``      3,000         4,937             1.6   888    888
 ``ring_node``       2,000         4,365             2.2   629    629
 ``config_core``     500           2,390             4.8   525    497
@@ -368,17 +368,17 @@ unit                planned cells synthesised cells ratio flops  flops, flat
 ``ac_select``       1,500         508               0.3   64     64
 ``reset_ctrl``      100           246               2.5   61     61
 top level and gates --            38                --    7      7
-total               48,600        92,074            1.9   13,400 13,084
+total               48,600        92,315            1.9   13,400 13,084
 =================== ============= ================= ===== ====== ===========
 
-The flat netlist of the same RTL and settings has 84,338 standard cells
-(84,346 with the macros, in the flow's own synthesis report), against 92,074
-with the hierarchy kept. The 7,736 cells between them are logic that flat
+The flat netlist of the same RTL and settings has 84,175 standard cells
+(84,183 with the macros, in the flow's own synthesis report), against 92,315
+with the hierarchy kept. The 8,140 cells between them are logic that flat
 synthesis removes or shares across unit boundaries. Part of it shows in the
 flops: 316 of them are kept only with the hierarchy (138 in the lanes, 138 in
 ``desc_read``, 28 in ``config_core`` and 12 in ``host_port``), because flat
 synthesis finds their outputs unread or constant. The per-unit figures therefore run
-high, and in total they are 9% above the flat count.
+high, and in total they are 10% above the flat count.
 
 The count lies mainly in the lanes: about 19,500 cells each, 1.7 times the
 plan, and 64% of the block. ``prefetch`` is 2.9 times its estimate,
@@ -387,4 +387,5 @@ comes in at a third of its estimate. The netlist that runs r03 to r07 were
 built from had 84,845 cells. It was synthesised with ``-noabc`` alone, before
 ``-nofsm -nordff`` kept the state machines in their RTL encoding. r09's had
 84,776, and r10's, with the registers that repeated others held once,
-84,346.
+84,346. r11's, whose only RTL change is the delimiter select of
+``lane_build`` written through a named word, has 84,183.
