@@ -101,11 +101,21 @@ early:
 
 # CI
 # Every step runs even when an earlier one fails, so that one run reports
-# them all. Checks after the flow read the placed database that flow-ci
-# leaves.
+# them all. The flow and the simulations run side by side, each list in its
+# order: checks after the flow read the placed database that flow-ci leaves.
+CI_SIMULATION_CORES ?= 6
+
+.PHONY: ci ci-flow ci-simulation
+
 ci:
-	$(MAKE) --keep-going function four-state four-state-rejects flow-ci early check-floorplan check-floorplan-rejects \
-		check-corridors-rejects bench-wrap bench-txvector-reset bench-own-rejects
+	$(MAKE) -j2 --keep-going ci-flow ci-simulation
+
+ci-flow:
+	$(MAKE) -j1 --keep-going flow-ci early check-floorplan check-floorplan-rejects check-corridors-rejects
+
+ci-simulation:
+	$(MAKE) -j1 --keep-going NUM_CORES=$(CI_SIMULATION_CORES) function four-state four-state-rejects \
+		bench-wrap bench-txvector-reset bench-own-rejects
 
 # OWN BENCH RUNS
 # These runs do not fit the sign-off bench, which takes twelve runs of 40 s in
