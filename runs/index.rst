@@ -22,6 +22,7 @@ r07   b0e94cc    GDS            -1.1 ps      -2.2 ps      +2.9 ps 0          0  
 r08   (none)     clock tree     --           --           --      --         --    --           --
 r09   f557ae9+   GDS            +14.7 ps     0            +2.8 ps 0          0     12,668       --
 r10   efd5b60    GDS            +7.7 ps      0            -1.1 ps 0          0     12,616       84,338
+r11   fefa6c2    GDS            +18.3 ps     0            +6.7 ps 0          0     12,630       84,175
 ===== ========== ============== ============ ============ ======= ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -73,4 +74,11 @@ r10   efd5b60    GDS            +7.7 ps      0            -1.1 ps 0          0  
   synthesis to GDS, with the whole signoff run s10 and the own checks on its
   routed database (record r10_rebuild). WNS and hold are signoff's at SS;
   hold misses by 1.1 ps on one scan path. Cells are synthesised standard
-  cells; area is signoff's cell area. Release 1.0.
+  cells; area is signoff's cell area. It was the release until r11.
+* r11: ``make signoff NUM_CORES=12`` in a clean clone of commit fefa6c2 (the
+  release RTL and the ECO stage's flop swaps for hold), from synthesis to
+  GDS, with the whole signoff run s11 and the own checks on its routed
+  database (record r11_release). WNS and hold are signoff's. The router
+  ended with no marker, and signoff's DRC found one V1.S.2 marker; s11 also
+  failed on 12 slew pins of one net and on the record, and the clock window
+  missed on 127 sinks. Release 1.0.

@@ -9,53 +9,53 @@ and four staging banks, reports every MPDU to the host queue manager, and is
 configured over a register ring. The block is `tbr_top`, flat, in ASAP7 at
 1.0 GHz, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Routed tbr_top, run r10: staging banks in the middle, descriptor caches east, M6 straps and wires over the banks, M7 corridors free](doc/layout_routed.png)
+![Routed tbr_top, run r11: staging banks in the middle, descriptor caches east, M6 straps and wires over the banks, M7 corridors free](doc/layout_routed.png)
 
-The picture is the flow's own routed image from its final report on run r10,
+The picture is the flow's own routed image from its final report on run r11,
 scaled by `make picture-routed`. The placed picture of run r05
 (doc/layout_placed.png) is made by `make picture` (scripts/layout_picture.py).
 
 ## Targets and results
 
-Figures come from run r10: `make signoff NUM_CORES=12` in a clean clone of
-commit efd5b60 with an empty build folder (start 07:11, end 10:56 UTC,
-3 h 45 min: synthesis to GDS, then side by side the whole signoff run `s10`
+Figures come from run r11: `make signoff NUM_CORES=12` in a clean clone of
+commit fefa6c2 with an empty build folder (start 12:55, end 17:46 UTC,
+4 h 50 min: synthesis to GDS, then side by side the whole signoff run `s11`
 in modes `func` and `shift` and the hand-off views with the project's own
-checks on the routed database and its extracted SPEF). Release 1.0
-(doc/release.rst) is that layout. RTL freeze is declared here: the RTL is
-that of commit efd5b60, with one select in `lane_build` written through a
-named word since (same logic; signoff's `rtl` check of r10's netlist against
-it passes, run rtl10r), and the outline set in flow/config.mk at commit
-8f11b62: die 232.092 x 156.330 um (36,282.9 um2), core 227.772 x 152.010 um
-(34,623.6 um2). The design is **not signed off**: s10 ends SIGNOFF FAIL with
-27 checks passed and one failed, `slack`, on a single hold miss of 1.1 ps at
-SS, which stands in signoff/pending. The design is one level, so flat timing
-across a hierarchy does not apply.
+checks on the routed database and its extracted SPEF; record
+runs/r11_release.rst). Release 1.0 (doc/release.rst) is that layout. RTL
+freeze is declared at commit fefa6c2, with the outline set in flow/config.mk
+at commit 8f11b62: die 232.092 x 156.330 um (36,282.9 um2), core 227.772 x
+152.010 um (34,623.6 um2). The design is **not signed off**: s11 ends
+SIGNOFF FAIL with 25 checks passed and three failed, `electrical` (12 pins
+of one net over the slew limit), `drc` (one V1 spacing marker) and `record`
+(routed wire 9.1% above the recorded figure, renewed from r11 since), and the
+project's clock-window check misses on 127 sinks of one region. The design is
+one level, so flat timing across a hierarchy does not apply.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clk_core setup at SS | 1.0 GHz, slack >= 0 | met in both modes, extracted (+7.7 ps) | s10 |
-| clk_fab / clk_phy / clk_ring setup at SS | 800 / 320 / 100 MHz | met | s10 |
-| hold at FF and SS | slack >= 0 | met at FF; -1.1 ps at SS on 1 of 26,909 endpoints (a scan path, `u_desc.g_aci[0].gap_q[12]` to `u_prefetch.u_core.written_row[14]/SI`) | s10 |
-| slew at SS | Liberty and SDC limits | met (4 pins over after routing, mended by two threshold swaps in the ECO stage) | s10, r10 |
-| word rate to the PHY | 1 word per clk_phy cycle | 1.0 | bench, s10 |
-| TXVECTOR after end of trigger | at most 2,000 core cycles | 131 | bench, s10 |
-| first word after grant | at most 8 core cycles | assertion in the lane, never fired | bench, s10 |
-| placed cells | about 50,000 | 84,338 synthesised standard cells (13,084 flops); 12,616 um2 of cell area | r10, s10 |
-| core outline | 3:2 at 53% | 227.772 x 152.010 um, 52.87%, frozen | r10 |
-| M7 corridors | at least a third of the width, no block metal | 34.1%, no block shape and no routed shape on M7 in them | r10 |
-| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | 318.9 ps, skew 44.5 ps, 0 of 10,099 sinks outside 270 to 350 ps (earliest 274.4 ps; routed, own check with SPEF) | r10 |
-| clk_core flops behind regional gates | at least 85% | 96.9% (9,779 of 10,091) | r10 |
-| gate enable setup and hold, SS and FF | met, no exceptions | 40 of 40 met (7 gates and 3 clones), least 173.8 ps (`g_fill` hold at FF, routed, SPEF) | r10 |
-| SLVT share | at most 25% | 1.07% (979 of 91,419) | r10 |
-| clock slew at TT | 60 ps | met (12 pins over in s09) | s10 |
-| global route overflow | none | none | r10 |
-| detailed route | no marker | 0 after eight passes (1 h 38 min at 12 threads); signoff's fresh check passes | r10, s10 |
-| static IR drop | within 3% per rail | pass at 62.7 mW (workload, TT); VDD 1.97%, VSS 2.04% in the analyses (doc/analyses.rst) | s10, r10 |
-| DRC and LVS of the GDS | clean | DRC 3 of 3, LVS 7 of 7 (metal traced to the cells' pins, no device extraction on this kit) | s10 |
-| RTL against netlist | every output and register | `rtl` passes (7 of 7; 78 of 40,854 points rest on random cycles) | s10 |
-| coverage | 90% lines and branches | 97.6% and 95.3% | s10 |
-| mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 80.0% (16 of 20) | s10 |
+| clk_core setup at SS | 1.0 GHz, slack >= 0 | met in both modes, extracted (+18.3 ps) | s11 |
+| clk_fab / clk_phy / clk_ring setup at SS | 800 / 320 / 100 MHz | met | s11 |
+| hold at FF and SS | slack >= 0 | met in both modes (+6.7 ps at FF, +8.7 ps at SS) | s11 |
+| slew | Liberty and SDC limits | **missed** on 12 pins, all loads of net10817 (a BUFx10 on 43 loads), worst 334.7 ps against 320 ps at FF | s11 |
+| word rate to the PHY | 1 word per clk_phy cycle | 1.0 | bench, s11 |
+| TXVECTOR after end of trigger | at most 2,000 core cycles | 131 | bench, s11 |
+| first word after grant | at most 8 core cycles | assertion in the lane, never fired | bench, s11 |
+| placed cells | about 50,000 | 84,175 synthesised standard cells (13,084 flops); 12,630 um2 of cell area | r11, s11 |
+| core outline | 3:2 at 53% | 227.772 x 152.010 um, 52.82%, frozen | r11 |
+| M7 corridors | at least a third of the width, no block metal | 34.1%, no block shape and no routed shape on M7 in them | r11 |
+| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | **missed**: 356.2 ps, skew 76.7 ps, 127 of 10,099 sinks over 350 ps, all in g_lane0 (routed, own check with SPEF) | r11 |
+| clk_core flops behind regional gates | at least 85% | 96.9% (9,779 of 10,091) | r11 |
+| gate enable setup and hold, SS and FF | met, no exceptions | 32 of 32 met (7 gates and 1 clone), least 178.8 ps (`g_config` hold at FF, routed, SPEF) | r11 |
+| SLVT share | at most 25% | 1.50% (1,372 of 91,596) | r11 |
+| clock slew at TT | 60 ps | met (55.6 ps) | s11 |
+| global route overflow | none | none | r11 |
+| detailed route | no marker | 0 after seven passes (2 h 21 min at 12 threads); signoff's DRC finds one V1.S.2 marker the router does not model | r11, s11 |
+| static IR drop | within 3% per rail | pass at 62.8 mW (workload, TT), worst 2.05% | s11 |
+| DRC and LVS of the GDS | clean | DRC **1 marker** (V1.S.2), LVS 7 of 7 (metal traced to the cells' pins, no device extraction on this kit) | s11 |
+| RTL against netlist | every output and register | `rtl` passes (7 of 7; 86 of 40,854 points rest on random cycles) | s11 |
+| coverage | 90% lines and branches | 97.6% and 95.3% | s11 |
+| mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 80.0% (16 of 20) | s11 |
 
 ## What is closed and what is open
 
@@ -66,54 +66,58 @@ on every output, the whole RTL at full size, constraints for `func` and
 `shift`, coverage and mutants in CI, the flow from synthesis to GDS with its
 floorplan, grid, pins, macros on the M4 track grid, scan swap and stitch, the
 planned clk_core trunk with its seven regional gates (and clones of a gate
-beside a far part), the clock window, detailed route without a marker, the
-four-state reset simulation, scan shift and scan capture through all eight
-chains of the routed netlist, the 16-bit index wrap and the held-TXVECTOR
-reset run (both in CI), the hand-off views with their read-back (all rows of
-`make views-check` pass on r10), and the analyses of the trunk, the
-crossbar's congestion and the power per domain (doc/analyses.rst, on r10).
-In s10 these checks pass: design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs, power, ir, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, goals and record; lock, frozen, antenna, rebuilt, levels and faults have nothing to judge (in the clean clone lock had no reference outside the repository to compare the locked limits with; `signoff lock` in the working copy passes).
+beside a far part), detailed route, the four-state reset simulation, scan
+shift and scan capture through all eight chains of the routed netlist, the
+16-bit index wrap and the held-TXVECTOR reset run (both in CI), the hand-off
+views with their read-back (all 29 rows of `make views-check` pass on r11),
+and the analyses of the trunk, the crossbar's congestion and the power per
+domain (doc/analyses.rst).
+In s11 these checks pass: design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, power, ir, corners, parasitics, slack, clocks, sdc, constrained, exceptions and goals; lock, frozen, antenna, rebuilt, levels and faults have nothing to judge (in the clean clone lock had no reference outside the repository to compare the locked limits with; `signoff lock` in the working copy passes).
 
-Fixed at their cause since s09, each with its figure before and after (record
-r10_rebuild): the RTL comparison (9 outputs and 3,932 registers different to
-none: the RTL now holds once each bit that synthesis had merged or removed),
-clock slew at TT (12 pins to 0: leaves of more than 36 registers or 64 um are
-split), the clock window (1,364 sinks under 270 ps to none: the padding aims
-at the estimate less each branch's trunk gain), the TXVECTOR held through a
-clk_core reset (a functional fault; `make bench-txvector-reset` failed, now
-passes and runs in CI), the mutants (25 to 26 of 30) and the views' model
-optimism (over 10 ps at `hq_sts_valid` to at most 7.3 ps). Hold at SS moved
-from an input path (-1.4 ps) to a scan path (-1.1 ps).
+Fixed since s10/r10, each at its cause (record r11_release): hold at SS
+(-1.1 ps on a gateless scan path to +8.7 ps: the ECO stage also takes the
+launching flop's slower twin; the whole r11 needed none), and the four-state
+simulation of the clean run (failed to build on a variable-index part select,
+now passes on the release RTL). CI failed on two counts, both now fixed: the
+floorplan check took the data register `cand_meta_q` for a synchroniser
+stage when CI's placement ended a chain on it, and `flow-ci` broke where
+`FLOW_HOME` was unset.
 
 Open (each in signoff/pending with its figure, or below):
 
-* Hold at SS (pending `tbr:slack:hold/*/SS`): -1.1 ps on the scan path from
-  `u_desc.g_aci[0].gap_q[12]` to `u_prefetch.u_core.written_row[14]/SI`,
-  neighbours on a chain with no gate between them, clocked 56 ps apart on
-  g_stage's and g_fill's leaves. The ECO stage times it (-1.1 ps) but its
-  hold swaps take only gates on the path. A slower twin of the launching flop
-  is the next step.
-* The four-state simulation of the clean run failed to build: Icarus does not
-  take a part select behind a variable index (`head_delim[aci_q][23:2]`).
-  The select now goes through a named word, and `make four-state` passes on
-  the release RTL; the layout was not rebuilt for it (same logic, `rtl`
-  passes against it).
-* The trunk routes on M4 to M6 and hardly on M7 (26.1% of its wire on M6 and
-  M7): holding the trunk alone to M6 and M7 needs a per-net layer range,
-  which the global router does not offer (`set_routing_layers -clock` holds
-  every non-leaf clock net, and overflowed the corridors in r07a).
+* Slew (pending `tbr:electrical:slew/*/FF`): 12 pins over 320 ps, worst
+  334.7 ps, all loads of net10817, a BUFx10 (`place10826`) driving 43 loads.
+  Threshold swaps of the driver and of its input driver gained 1.7 ps; the
+  net needs a split by a buffer, which needs the ECO stage's routing mend.
+* DRC (pending `tbr:drc:rule/V1.S.2`): one V1 corner-to-corner marker at
+  (174.31, 144.35) um that the detailed router's rules do not model; r10 had
+  none.
+* Clock window (own check): branch `clk_lane0_part1` came out at its
+  estimate (356.1 ps) instead of the expected routed 316.9 ps, so the trunk
+  gain that the padding counts on did not appear there; 127 sinks lie over
+  350 ps (worst 356.2 ps). r10, with the same padding rule, had none outside.
+  The trunk's layers are the cause to chase (next item).
+* The trunk routes mostly on M4 to M6 (its share on M6 and M7 is in
+  doc/analyses.rst): holding the trunk alone to M6 and M7 needs a per-net
+  layer range, which the global router does not offer (`set_routing_layers
+  -clock` holds every non-leaf clock net, and overflowed the corridors in
+  r07a).
 * The ECO stage's buffer mend (`ECO_MEND=2`) still runs a whole-block first
-  detailed-route pass and has not finished.
-* Size: 84,338 synthesised standard cells against the requirements' estimate
+  detailed-route pass and has not finished; the slew and DRC items above
+  wait on it.
+* Record: s11 failed `record` on the routed wire (669,982 um against the
+  recorded 614,051 um). `signoff run --record --only routing,placement,power`
+  on r11's build renewed runs/signoff.csv (commit 64d7fad); `make signoff`
+  was not run again after that commit.
+* Size: 84,175 synthesised standard cells against the requirements' estimate
   of about 50,000, with `PHY_FIFO_DEPTH` at its lower bound; the plan's table
   of cells per unit (doc/plan.rst, Synthesised size per unit) shows the lanes
   at 1.7 times their estimate. The locked `cells = 100000` is the planned
-  count, which the size check allows up to 1.5 times; it passes with 75,919
-  cells, buffers and ties aside (s10).
-* The integration notes (doc/integration.rst) still carry the figures of r07
-  and its views; the views of r10 pass their read-back.
+  count, which the size check allows up to 1.5 times; it passes with 75,790
+  cells, buffers and ties aside (s11).
 * The mutants that survive (four of the all draw) change no output that the
   interface shows; they are listed in doc/verification.rst.
+* `make lockstep` was run on r10's netlists, not on r11's.
 
 ## Using it
 
