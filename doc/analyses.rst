@@ -8,13 +8,14 @@ and the power behind the static IR budget depends on how long the regional
 gates stay shut. The sign-off checks judge the outcome (routing, timing, IR),
 and the analyses below show where each risk stands. Each is a script under
 scripts/analysis with a make target that writes a short excerpt to
-build/analysis/RUN. The figures come from run r10, built by ``make signoff``
-in a clean checkout of commit efd5b60 (record r10_rebuild), whose layout
-folder was read in place:
+build/analysis/RUN. The figures come from run r11, the release layout,
+built by ``make signoff`` in a clean checkout of commit fefa6c2 (run record
+"r11: the release build"). The targets ran in that checkout on its own
+layout folder:
 
 .. code-block:: sh
 
-   make trunk-wire congestion power ANALYSIS_RUN=r10 ANALYSIS_LAYOUT=<checkout>/build/flow_cts
+   make trunk-wire congestion power ANALYSIS_RUN=r11
 
 Without ``ANALYSIS_LAYOUT`` the targets read the standard layout folder
 build/flow_cts, so ``make analyses ANALYSIS_RUN=NAME`` serves the final run.
@@ -28,25 +29,31 @@ Trunk wire and M7 corridors
 ``make trunk-wire`` (scripts/analysis/trunk_wire.tcl) reads 6_final.odb and
 finds the trunk's nets by their routing rule, ``clock_trunk``, which the clock
 hook gives to clk_core, clk_trunk, the ``clk_tap_*`` branches and the gate
-outputs, ten of each in r10 (seven gates and three clones beside far parts).
-The lengths per layer are the router's own (``report_wire_length
--detailed_route``).
+outputs. In r11 there are eight taps and eight gate outputs (seven gates
+and one clone, ``g_lane1.u_icg_4``, beside a far part of lane 1). The long-wire
+repair of the tree stage put two buffers (``max_length14116`` and
+``max_length14117``) on the output of g_stage, and their two nets kept the
+rule. The script counts them as "other". The lengths per layer are the
+router's own (``report_wire_length -detailed_route``).
 
 ======== ==== ===== ===== ===== ===== ===== ==== ========== ====
 group    nets M2    M3    M4    M5    M6    M7   total (um) vias
 ======== ==== ===== ===== ===== ===== ===== ==== ========== ====
 entry    1    0.0   0.0   22.3  6.0   0.0   0.0  28.4       6
-trunk    1    0.1   0.5   0.6   133.8 0.0   0.0  134.9      44
-taps     10   1.0   5.4   215.6 20.5  307.7 0.0  550.0      146
-gates    10   3.5   5.1   394.8 387.6 114.3 0.0  905.4      168
-all      22   4.5   11.0  633.3 547.9 422.0 0.0  1,618.7    364
+trunk    1    0.0   0.5   0.9   137.2 0.0   0.0  138.6      38
+taps     8    1.3   2.3   192.8 13.7  236.4 0.0  446.4      104
+gates    8    1.0   5.0   636.1 410.2 0.1   0.0  1,052.4    190
+other    2    0.1   1.9   94.7  154.7 39.1  0.0  290.6      54
+all      20   2.5   9.7   946.7 721.9 275.6 0.0  1,956.4    392
 ======== ==== ===== ===== ===== ===== ===== ==== ========== ====
 
-The trunk runs south on M5, not on M7 as planned, and M7 carries none of the
-trunk's wire. The tap branches run east and west on M6 as planned (308 of
-550 um), and the gate outputs reach their part roots on M4 and M5. M6 and M7
-together carry 26.1% of the trunk's wire (18.0% in r07). The global router
-offers no per-net layer range that would hold the trunk alone to M6 and M7;
+The trunk runs south on M5 (137.2 of 138.6 um), not on M7 as planned, and
+M7 carries none of the trunk's wire. Only three taps run east and west on M6
+as planned (236 of 446 um, for g_lane0, g_lane1 and g_select). The taps of
+g_lane2, g_fill, g_config and the lane 1 clone stay on M4. The gate outputs
+and the two buffered nets reach their part roots on M4 and M5. M6 and M7
+together carry 14.1% of the trunk's wire. The global router offers no
+per-net layer range that would hold the trunk alone to M6 and M7, and
 holding every non-leaf clock net there overflowed the corridors in run r07a.
 
 The same script counts block metal on M7 in each corridor, taking the
@@ -61,12 +68,13 @@ corridor 1 62.720 - 78.272     0.0       0      0      0    0
 corridor 2 108.288 - 123.840   0.0       0      0      0    0
 corridor 3 153.856 - 169.408   0.0       0      0      0    0
 corridor 4 199.360 - 214.912   0.0       0      0      0    0
-outside                        6,148.0   575    2,340  0    0
+outside                        4,593.6   650    2,340  0    0
 ========== =================== ========= ====== ====== ==== ======
 
-The five corridors cover 34.1% of the core width and hold no block metal. All
-6,148 um of routed M7 and the 2,340 supply shapes on M7 (the via landings of
-the M6 to M8 stacks) lie between them. The script exits with an error when a
+The five corridors cover 34.1% of the core width and hold no block metal in
+r11. All 4,593.6 um of routed M7 (650 wire and via shapes of the 92,511
+routed nets) and the 2,340 supply shapes on M7 (the via landings of the M6
+to M8 stacks) lie between them. The script exits with an error when a
 corridor holds any shape, and ``make trunk-wire-rejects`` shows it failing on a
 copy of the database with one M7 wire down the first corridor.
 
@@ -86,13 +94,13 @@ height of the bank row.
 ============ ================= ===== ===== ===== ===== ===== ===== ========
 region       x (um)            M2    M3    M4    M5    M6    M7    over 80%
 ============ ================= ===== ===== ===== ===== ===== ===== ========
-crossbar     76.342 - 82.342   59.1% 60.9% 28.1% 34.5% 14.9% 0.0%  3.2%
-channel 0    82.342 - 88.342   13.0% 42.4% 21.1% 50.9% 26.2% 2.8%  0.5%
-channel 1    109.072 - 115.072 2.9%  12.9% 4.8%  11.0% 41.8% --    0.0%
-channel 2    135.748 - 141.748 6.3%  19.2% 4.5%  9.4%  29.9% 0.0%  0.3%
-channel 3    162.478 - 168.478 4.0%  23.4% 3.2%  25.9% 35.0% --    0.1%
-over banks   90.342 - 187.198  19.4% 2.9%  0.0%  6.5%  40.1% 2.0%  0.5%
-core         2.160 - 229.932   50.8% 39.8% 32.0% 13.0% 22.7% 3.2%  3.2%
+crossbar     76.342 - 82.342   57.6% 65.8% 34.7% 56.1% 22.4% 12.1% 3.7%
+channel 0    82.342 - 88.342   16.0% 35.1% 22.5% 45.8% 34.4% 14.6% 1.4%
+channel 1    109.072 - 115.072 2.3%  15.4% 3.7%  12.0% 43.9% --    0.2%
+channel 2    135.748 - 141.748 6.8%  6.6%  2.8%  20.5% 36.9% 0.0%  0.2%
+channel 3    162.478 - 168.478 5.0%  11.1% 2.9%  26.4% 33.5% --    0.1%
+over banks   90.342 - 187.198  38.4% 0.8%  0.0%  6.0%  44.3% 1.3%  0.6%
+core         2.160 - 229.932   51.8% 38.9% 36.5% 15.3% 27.5% 2.4%  4.6%
 ============ ================= ===== ===== ===== ===== ===== ===== ========
 
 The last column is the share of edges in the region, on all layers, whose
@@ -100,29 +108,29 @@ usage over a 3 x 3 cell neighbourhood passes 80%. Channels 1 and 3 lie inside
 corridors 2 and 3, so they have no M7 track.
 
 Over the whole die this count agrees with the router's own final congestion
-report: demand within 2% on every layer, and usage 47.6, 37.9, 30.9, 12.6,
-21.6 and 3.0% on M2 to M7 against the router's 47.6, 41.2, 31.0, 14.4, 23.3
-and 3.2%. The capacity model gives up to 11% more tracks than the router on M3
+report: demand within 2% on every layer, and usage 49.4, 37.4, 35.5, 14.8,
+26.7 and 2.2% on M2 to M7 against the router's 49.4, 40.7, 35.8, 16.8, 28.6
+and 2.4%. The capacity model gives up to 11% more tracks than the router on M3
 and M5, so the figures above may read a few percent low on those layers. The
-router reported no overflow on r10.
+router reported no overflow on r11.
 
-The crossbar column is the fullest region of the block on M2 and M3: 59% and
-61%, against 51% and 40% over the core, with 3.2% of its edges above 80%,
-the same share as the core's. Against r07 (71% of M3, 59% of M5, 7.2% of
-edges above 80%) it is lighter on every vertical layer. Channel 0, next to
-it, follows on M3 and M5. The wires from the banks run west over the banks
-on M6 (40%) as planned, and the channels of banks 1 to 3 are lightly used.
+The crossbar column is the fullest region of the block on M2, M3 and M5: 58%,
+66% and 56%, against 52%, 39% and 15% over the core. Its share of edges
+above 80% is 3.7%, below the core's 4.6%, so its hot edges are no denser
+than the block's as a whole. Channel 0, next to it, follows on M5 (46%).
+The wires from the banks run west over the banks on M6 (44%) as planned, and
+the channels of banks 1 to 3 carry little below M5.
 
 .. figure:: congestion.png
 
-   Global-route usage of run r10, M2, M3 and M4 above, M5, M6 and M7 below,
+   Global-route usage of run r11, M2, M3 and M4 above, M5, M6 and M7 below,
    north up. Dark blue is empty, green to yellow to red rises to full, white
    is over full in this count, grey has no free track (macros, corridors).
    The crossbar column, the four channels and the four banks are outlined in
    black.
 
 The white spots on M2 and M6 are edges where this count finds fewer free
-tracks than the router did, since the router found no overflow on r10.
+tracks than the router did, since the router found no overflow on r11.
 
 Workload power and static IR
 ----------------------------
@@ -139,10 +147,9 @@ counts only the cycles in which its region is clocked. Each clock's tree is trac
 registers and macros it clocks, and logic belongs to the domain whose
 registers reach it first.
 
-On r10, 13,030 of 13,084 flops found their RTL name, and all seven gates did
-(r07: 13,126 of 13,216; the registers that synthesis had merged or renumbered
-are now held once in the RTL). The other 54 take propagated activity. During
-the workload the regions were clocked in this share of clk_core cycles:
+On r11, 13,030 of 13,084 flops found their RTL name, and all seven gates did.
+The other 54 take propagated activity. During the workload the regions were
+clocked in this share of clk_core cycles:
 
 ========== ========== ========== ========== ========== ========== ==========
 g_lane0    g_lane1    g_lane2    g_stage    g_fill     g_select   g_config
@@ -150,23 +157,23 @@ g_lane0    g_lane1    g_lane2    g_stage    g_fill     g_select   g_config
 48.1%      58.6%      70.1%      75.0%      89.0%      1.6%       0.8%
 ========== ========== ========== ========== ========== ========== ==========
 
-Power of the workload on r10 (mW, typical corner):
+Power of the workload on r11 (mW, typical corner):
 
 ========================= ====== ========= ====== =====
 domain                    tree   registers logic  total
 ========================= ====== ========= ====== =====
-clk_core                  6.07   7.79      3.94   17.80
-clk_phy                   0.27   0.51      0.10   0.89
-clk_fab                   0.57   1.08      0.42   2.07
-clk_ring                  0.04   0.08      0.00   0.12
+clk_core                  6.24   7.79      3.86   17.88
+clk_phy                   0.24   0.51      0.09   0.85
+clk_fab                   0.57   1.08      0.41   2.06
+clk_ring                  0.04   0.08      0.00   0.13
 macros (Liberty models)                           25.80
 ports, fill and other                             0.06
-all                                               46.74
+all                                               46.77
 ========================= ====== ========= ====== =====
 
-Of the 46.74 mW, 39.39 mW is internal, 6.18 mW switching and 1.16 mW leakage.
-4,988 logic cells are reached from the registers of two domains. They are
-counted in the first (clk_core), which moves at most the 3.94 mW of clk_core
+Of the 46.77 mW, 39.44 mW is internal, 6.17 mW switching and 1.17 mW leakage.
+4,982 logic cells are reached from the registers of two domains. They are
+counted in the first (clk_core), which moves at most the 3.86 mW of clk_core
 logic between domains.
 
 ============================ ================== ============== ==============
@@ -179,9 +186,9 @@ all eight                                       25.80          18.0
 
 The macros' Liberty models are typical-only abstracts, so the macro figures
 are estimates. With the requirements' figures in place of the models the block
-takes 38.94 mW (r07: 38.97 mW). The sign-off's power check adds the
-requirements' figures to each macro's model (25.80 + 18.0 mW) and simulates
-the routed netlist; its figure for r10 is in the README's targets table.
+takes 38.97 mW. The sign-off's power check adds the requirements' figures to
+each macro's model (25.80 + 18.0 mW), simulates the routed netlist and gives
+62.82 mW for r11 (signoff run s11).
 
 Static IR drop per rail comes from the same session (scripts/analysis/ir_drop.tcl,
 ``analyze_power_grid``), with the cells at the workload's power and each macro
@@ -191,15 +198,15 @@ supply pins are:
 ====== ========== ============ ===== ==================================
 rail   worst (mV) average (mV) drop  worst node
 ====== ========== ============ ===== ==================================
-VDD    13.78      0.83         1.97% ``u_desc.g_aci[0].u_cache.u_ram``
-VSS    14.27      0.88         2.04% ``u_desc.g_aci[0].u_cache.u_ram``
+VDD    13.70      0.85         1.96% ``u_desc.g_aci[0].u_cache.u_ram``
+VSS    14.18      0.85         2.03% ``u_desc.g_aci[0].u_cache.u_ram``
 ====== ========== ============ ===== ==================================
 
-Both rails are within the 3% of the specification at 38.94 mW, with the worst
-node at the same descriptor cache as in r07 (1.95% and 2.02% there), at
-(207.38, 60.14) on VDD. That cache draws 1.5 mW here, and the worst drop
-hardly moves between runs, so more than the cache's own current sets the drop
-at that corner of the grid.
+Both rails are within the specification's 3% at 38.97 mW, with the worst node
+at descriptor cache 0, at (207.38, 60.14) on VDD. That cache draws 1.5 mW
+here. The same node was the worst on r07 and r10, with drops within 0.01
+points of these, so more than the cache's own current sets the drop at that
+corner of the grid.
 
 What was not run
 ----------------
@@ -212,5 +219,6 @@ What was not run
 * The congestion figures rest on the run's guides and a capacity model of our
   own, held against the router's totals above. The router's own per-edge
   capacities were not read.
-* The figures are from r10, which the sign-off has not passed (README); a
-  later closing run needs the same targets.
+* The figures are from r11, the release layout, which signoff run s11 has
+  not passed (Salekhard-TBR integration notes). A later closing run needs the
+  same targets.

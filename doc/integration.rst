@@ -11,22 +11,26 @@ AXI4 fabric and the register ring. The functions behind the ports are in the
 interface note (Salekhard-TBR interface). These notes give what the chip team
 needs to place, clock, power and test the block.
 
-The block is not signed off. Signoff run s10 on the GDS of run r10 ends
-SIGNOFF FAIL with 27 checks passed and one failed, ``slack``, on a single hold
-miss of 1.1 ps at SS (see Open items). Release 1.0 is the r10 layout. Every
-figure below names its source in the table that follows, and the same
+The block is not signed off. Signoff run s11 on the GDS of run r11 ends
+SIGNOFF FAIL with 25 checks passed and three failed. ``electrical`` finds 12
+pins over the slew limit at FF, and ``drc`` one via spacing marker (see Open
+items). ``record`` fails because the routed wire, 669,982 um, lies more than
+the allowed 12,300 um above the 614,050 um recorded for an earlier layout
+(the record has since been renewed from r11).
+Timing is met in both modes at every corner. Release 1.0 is the r11 layout.
+Every figure below names its source in the table that follows, and the same
 commands renew the figures for a later layout.
 
 ========== ============================================== ==================================
 source     what it is                                     rerun with
 ========== ============================================== ==================================
-r10        routed database, GDS and extracted SPEF of     ``make signoff`` in a clean
-           the clean rebuild of commit efd5b60, and the   checkout, or ``make place cts grt
+r11        routed database, GDS and extracted SPEF of     ``make signoff`` in a clean
+           the clean build of commit fefa6c2, and the     checkout, or ``make place cts grt
            project's own checks on them (run record       route eco gds`` followed by
-           "r10: rebuild from a clean checkout")          ``make signoff-checks``
-s10        ``signoff run signoff/tbr.toml`` on r10's GDS  ``make signoff-run``
+           "r11: the release build")                      ``make signoff-checks``
+s11        ``signoff run signoff/tbr.toml`` on r11's GDS  ``make signoff-run``
            in modes ``func`` and ``shift``
-views r10  hand-off views written from r10 and read       ``make views views-check``
+views r11  hand-off views written from r11 and read       ``make views views-check``
            back by ``views-check``
 ========== ============================================== ==================================
 
@@ -43,12 +47,12 @@ core      227.772 x 152.010 um   (2.160, 2.160) to       34,623.6 um2
 ========= ====================== ======================= ==============
 
 The outline is frozen with the RTL. The LEF and the DEF agree on all 723 pins
-(721 signal, VDD and VSS) and on all 749 pin shapes of the DEF (views r10).
+(721 signal, VDD and VSS) and on all 749 pin shapes of the DEF (views r11).
 Each signal pin is a single shape, 0.084 x 0.024 um on M4 on the west and east
 edges and 0.024 x 0.084 um on M5 on the north and south edges. Every clock
 enters near the middle of its edge with its reset beside it.
 
-Pins by edge and layer (views r10, tbr_top.lef):
+Pins by edge and layer (views r11, tbr_top.lef):
 
 ===== ===== ====== ======= ======
 edge  layer inputs outputs total
@@ -60,23 +64,23 @@ south M5    30     26      56
 all         356    365     721
 ===== ===== ====== ======= ======
 
-Interface groups by edge (views r10). The span is the range of pin centres
+Interface groups by edge (views r11). The span is the range of pin centres
 along the edge, in um from the south-west corner, y on the west and east
 edges and x on the north and south edges.
 
 ===== ================ ====== ======= ================= =========
 edge  group            inputs outputs span (um)         clock
 ===== ================ ====== ======= ================= =========
-west  ``phy0_``        39     74      106.284 - 149.580 clk_phy
+west  ``phy0_``        39     74      106.284 - 117.036 clk_phy
 west  ``clk_phy``,     2      0       104.076, 104.172
       ``rst_phy_n``
 west  ``phy1_``        39     74      56.172 - 100.140  clk_phy
-west  ``phy2_``        39     74      2.028 - 17.100    clk_phy
-east  ``axi_ar``       1      50      80.172 - 151.404  clk_fab
+west  ``phy2_``        39     74      2.604 - 50.028    clk_phy
+east  ``axi_ar``       1      50      80.172 - 153.228  clk_fab
 east  ``rst_fab_n``,   2      0       79.596, 76.716
       ``clk_fab``
 east  ``axi_r``        136    1       2.028 - 76.140    clk_fab
-north ``hq_upd_``      65     1       71.052 - 113.964  clk_core
+north ``hq_upd_``      65     1       82.572 - 113.964  clk_core
 north ``clk_core``,    2      0       116.460, 117.132
       ``rst_core_n``
 north ``hq_sts_``      1      65      119.052 - 161.004 clk_core
@@ -89,17 +93,20 @@ south ``scan_``        10     8       118.092 - 146.028 see Scan
 
 Link 0 is the northern link on the west edge, as the lane bands inside are.
 The pin placer may set a pin anywhere in its group's band (flow/pins.tcl), so
-the spans move from one layout to the next and may have gaps. In r10 the
-``hq_upd_`` pins lie in two clusters, at 71.052 to 73.452 um and at 109.356 to
-113.964 um, and the ``axi_ar`` pins at 80.172 to 81.420 um and at 143.052 to
-151.404 um. The ``phy2_`` pins are packed at the foot of the west edge.
+the spans move from one layout to the next and may have gaps. In r11 the
+``hq_upd_`` pins lie in two clusters, at 82.572 to 85.164 um and at 108.108 to
+113.964 um, and the ``axi_ar`` pins at 80.172 to 81.420 um and at 147.468 to
+153.228 um. The ``phy0_`` pins are packed just north of ``clk_phy``. The
+``phy1_`` and ``phy2_`` pins each form one cluster (89.772 to 100.140 um and
+39.660 to 50.028 um), with their four constant ``txvec_data[31:28]`` pins set
+apart at the foot of the span.
 
 Some ports are constant or unread by design, and sign-off lists them with
 their reasons. ``axi_araddr[3:0]``, ``axi_arsize``, ``axi_arburst``,
 ``axi_arid[2]`` and ``axi_arlen[7:4]`` are constant, as are ``hq_sts_data``
 bits 8 to 0, 55, 62 and 63, and ``phyN_txvec_data[31:28]``. ``axi_rid[2]``,
 ``axi_rlast``, ``axi_rresp``, the undefined ``hq_upd_data`` bits (32 to 55 and
-59) and ``scan_mode`` have no load. In s10 the structure check finds these 38
+59) and ``scan_mode`` have no load. In s11 the structure check finds these 38
 constant output bits and 30 unread input bits and no others.
 
 Clocks
@@ -117,7 +124,7 @@ clk_ring     10.000 ns south  (114.732, 0.042)      300 ps
 The four clocks are asynchronous to each other, and hold uncertainty is 8 ps
 on each. Every crossing is inside the block and passes a synchroniser, a Gray
 count or a held bus with a synchronised qualifier, so the top needs no timing
-between these clocks on the block's account. The crossing check of s10 found
+between these clocks on the block's account. The crossing check of s11 found
 no crossing outside these schemes (a check of structure only). clk_phy,
 clk_fab and clk_ring have ordinary trees from the tool.
 
@@ -131,14 +138,15 @@ each gate drives a branch across to that gate. A gate is an ICGx8DC (SLVT)
 placed at the median of its registers, and it drives the roots of the local
 trees of its region, one for each part of the region. A part more than 150 um
 from its gate gets a clone of the gate beside it, on a trunk branch of its own
-and on the gate's enable and test enable, and r10 has three such clones. The
-trunk nets carry a non-default rule of double spacing on M2 to M7 and triple
-width on M6 and M7. In the routed r10 the trunk runs south on M5 (133.8 of its
-134.9 um) and the branches mostly on M6 (308 of 550 um), so M6 and M7 carry
-26.1% of the trunk's wire (Salekhard-TBR analyses, Trunk wire and M7
-corridors).
+and on the gate's enable and test enable. In r11 there is one such clone,
+``g_lane1.u_icg_4``, for part 4 of lane 1. The trunk nets carry a
+non-default rule of double spacing on M2 to M7 and triple width on M6 and M7.
+In the routed r11 the trunk runs south on M5 (137.2 of its 138.6 um), and
+only the branches to g_lane0, g_lane1 and g_select run on M6 (236 of the
+branches' 446 um). The rest stay on M4, so M6 and M7 carry 14.1% of the
+trunk's wire (Salekhard-TBR analyses, Trunk wire and M7 corridors).
 
-Trunk cells in the routed database (run r10, lower-left corners). The last
+Trunk cells in the routed database (run r11, lower-left corners). The last
 column is the late arrival at the gate's CLK pin at SS, with the SDC's
 derates and the extracted SPEF, as the gate-enable part of
 ``make check-clock`` times it.
@@ -148,26 +156,24 @@ region              branch y   gate                  gate location (um)   CLK at
                     (um)
 =================== ========== ===================== ==================== =========
 (root)              150.120
-``g_fill``          142.560    ``g_fill.u_icg``      (147.258, 142.290)   69.5 ps
-``g_lane0``         106.380    ``g_lane0.u_icg``     (58.104, 106.380)    100.0 ps
-``g_select``        82.890     ``g_select.u_icg``    (80.784, 82.890)     103.2 ps
-``g_stage``         73.170     ``g_stage.u_icg``     (135.918, 73.170)    96.9 ps
-``g_lane1``         65.340     ``g_lane1.u_icg``     (52.650, 65.340)     112.4 ps
-``g_config``        45.900     ``g_config.u_icg``    (44.550, 45.900)     118.7 ps
-``g_lane1``, clone  33.210     ``g_lane1.u_icg_2``   (195.318, 33.480)    117.8 ps
-``g_select``, clone 27.000     ``g_select.u_icg_1``  (178.416, 27.270)    115.0 ps
-``g_lane0``, clone  25.650     ``g_lane0.u_icg_3``   (201.528, 25.380)    120.1 ps
-``g_lane2``         15.930     ``g_lane2.u_icg``     (110.646, 15.930)    111.9 ps
+``g_fill``          143.910    ``g_fill.u_icg``      (174.042, 144.180)   77.6 ps
+``g_stage``         100.710    ``g_stage.u_icg``     (137.808, 100.980)   90.7 ps
+``g_select``        97.740     ``g_select.u_icg``    (65.070, 97.740)     104.1 ps
+``g_lane1``         93.420     ``g_lane1.u_icg``     (47.250, 93.420)     109.0 ps
+``g_lane0``         55.350     ``g_lane0.u_icg``     (65.772, 55.350)     116.1 ps
+``g_lane1``, clone  32.940     ``g_lane1.u_icg_4``   (191.808, 33.210)    118.6 ps
+``g_lane2``         29.160     ``g_lane2.u_icg``     (65.772, 29.160)     123.7 ps
+``g_config``        12.690     ``g_config.u_icg``    (118.800, 12.420)    111.2 ps
 =================== ========== ===================== ==================== =========
 
 The root and every branch buffer sit at x = 138.726 um. Each of the seven gates
 also has an ungated branch beside it (``clk_free_*``) for the enable
 registers, the synchronisers and a few registers that must see events while
-their region sleeps. The clones have none. Every enable meets setup and hold
-at SS and FF on the seven gates and the three clones (40 checks, least slack
-173.8 ps at hold at FF on ``g_fill``, r10).
+their region sleeps. The clone has none. Every enable meets setup and hold
+at SS and FF on the seven gates and the clone (32 checks, least slack
+178.8 ps at hold at FF on ``g_config``, r11).
 
-Region latencies for the top's clock budget (run r10, late rising arrivals at
+Region latencies for the top's clock budget (run r11, late rising arrivals at
 SS with the SDC's 5% derate, ``make check-clock`` with the extracted SPEF).
 A region's row includes the sinks behind its clones, and the eight macro
 clock pins are in ``g_stage``.
@@ -175,22 +181,23 @@ clock pins are in ``g_stage``.
 ============ ====================== ======
 region       SS routed              sinks
 ============ ====================== ======
-g_lane0      277.1 - 317.6 ps       2,313
-g_lane1      275.9 - 314.3 ps       2,313
-g_lane2      285.5 - 318.9 ps       2,313
-g_stage      274.4 - 314.5 ps       1,546
-g_fill       293.3 - 306.8 ps       687
-g_select     277.6 - 313.8 ps       120
-g_config     283.8 - 307.8 ps       495
-ungated      283.9 - 305.7 ps       312
-all          274.4 - 318.9 ps       10,099
+g_lane0      295.7 - 356.2 ps       2,313
+g_lane1      279.6 - 325.8 ps       2,313
+g_lane2      292.1 - 327.6 ps       2,313
+g_stage      283.5 - 311.9 ps       1,546
+g_fill       286.8 - 316.1 ps       687
+g_select     287.9 - 309.1 ps       120
+g_config     300.5 - 327.1 ps       495
+ungated      282.5 - 316.8 ps       312
+all          279.6 - 356.2 ps       10,099
 ============ ====================== ======
 
-The clk_core pin therefore presents 274.4 to 318.9 ps of insertion at SS to
-every flop and macro clock pin (44.5 ps skew). This lies inside the planned
-window of 270 to 350 ps, and no sink falls outside it. The top should
-balance the registers that face the ``hq_`` ports to the block's mean arrival
-(next section), not to the pin.
+The clk_core pin therefore presents 279.6 to 356.2 ps of insertion at SS to
+every flop and macro clock pin (76.7 ps skew). This overruns the planned
+window of 270 to 350 ps. In g_lane0, 127 sinks arrive after 350 ps, and
+``make check-clock`` fails on the window and on the insertion (see Open
+items). The top should balance the registers that face the ``hq_`` ports to
+the block's mean arrival (next section), not to the pin.
 
 Port budgets
 ------------
@@ -229,29 +236,29 @@ Other ports in ``func``:
 The top sees only the ports, so tbr_top.func.sdc and tbr_top.shift.sdc in the
 hand-off have each reference arrival folded into the number, added to an
 input delay and taken off an output delay. The arrival is taken at SS
-without derates. The folded values of ``func`` (views r10):
+without derates. The folded values of ``func`` (views r11):
 
-======== ================================================== ======== ========
-clock    reference register                                 early    late
-======== ================================================== ======== ========
-clk_core ``u_lane2.u_status.entry_q[1][16]$_DFFE_PP_/CLK``  256.5 ps 270.4 ps
-clk_phy  ``u_lane2.u_rx_fifo.mem_q[3][24]$_DFFE_PP_/CLK``   117.1 ps 124.2 ps
-clk_fab  ``u_prefetch.u_fab.arbeat_q[13]$_DFFE_PP_/CLK``    94.5 ps  99.7 ps
-clk_ring ``u_ring.reg_bssid[27]$_SDFFE_PP0P_/CLK``          102.7 ps 107.7 ps
-======== ================================================== ======== ========
+======== ======================================================== ======== ========
+clock    reference register                                       early    late
+======== ======================================================== ======== ========
+clk_core ``u_lane1.u_deagg.out_data[25]$_DFFE_PP_/CLK``           265.6 ps 278.2 ps
+clk_phy  ``u_lane1.u_rx_fifo.mem_q[7][5]$_DFFE_PP_/CLK``          103.5 ps 109.4 ps
+clk_fab  ``u_prefetch.u_fab.g_count[6].owed_q[0]$_SDFF_PP0_/CLK`` 98.5 ps  103.9 ps
+clk_ring ``u_ring.reg_bssid[65]$_SDFFE_PP0P_/CLK``                91.7 ps  96.5 ps
+======== ======================================================== ======== ========
 
-With the SDC's derates, the mean arrivals at SS are 272.6 ps (clk_core),
-139.0 ps (clk_phy), 110.4 ps (clk_fab) and 126.3 ps (clk_ring), as s10
-measured them on r10 with its own extraction. The 93 clk_core registers on
-port paths lie within 18.3 ps of that mean at SS, against a limit of 50 ps
-(s10).
+With the SDC's derates, the mean arrivals at SS are 283.7 ps (clk_core),
+125.2 ps (clk_phy), 120.2 ps (clk_fab) and 110.3 ps (clk_ring), as s11
+measured them on r11 with its own extraction. The 93 clk_core registers on
+port paths lie within 15.8 ps of that mean at SS, against a limit of 50 ps
+(s11).
 
-For example, a ``hq_`` input has 770.426 ps max and 256.469 ps min against
-the clk_core pin, and a ``hq_`` output 229.574 ps max and -256.469 ps min. In
-``shift`` the clk_core reference is ``u_prefetch.u_pay_fifo.rcount_q[1]``
-(257.5 / 271.5 ps), because the gates are held open. Note that the folded
+For example, a ``hq_`` input has 778.177 ps max and 265.578 ps min against
+the clk_core pin, and a ``hq_`` output 221.823 ps max and -265.578 ps min. In
+``shift`` the clk_core reference is ``u_prefetch.u_req_fifo.mem_q[1][35]``
+(262.9 / 275.2 ps), because the gates are held open. Note that the folded
 numbers are SS arrivals, and that the fast corner has earlier clocks
-(clk_core mean 183.7 ps at FF in s10, see Open items).
+(clk_core mean 191.2 ps at FF in s11, see Open items).
 
 M7 corridors
 ------------
@@ -272,19 +279,19 @@ corridor   x (um)              width (um)
 ========== =================== =========
 
 The corridors cover 34.1% of the core width, against the specification's
-third. In r10 they hold no block shape on M7 and no wire or via of the 92,369
+third. In r11 they hold no block shape on M7 and no wire or via of the 92,511
 routed nets (``make check-floorplan`` on the routed database). The GDS has
-none of its 2,916 M7 shapes inside them, and the abstract leaves all
-12,156.2 um2 of corridor open on M7 (views r10). Outside them M7 carries
-6,148 um of signal and clock wire and 2,340 via landings of the supply stacks
-(Salekhard-TBR analyses, Trunk wire and M7 corridors, run r10). The LEF
+none of its 2,996 M7 shapes inside them, and the abstract leaves all
+12,156.2 um2 of corridor open on M7 (views r11). Outside them M7 carries
+4,594 um of signal and clock wire and 2,340 via landings of the supply stacks
+(Salekhard-TBR analyses, Trunk wire and M7 corridors, run r11). The LEF
 obstructs the whole block on M1 to M6, M8 and M9.
 
 Supply
 ------
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps and
-the M8 mesh of its own grid (views r10):
+the M8 mesh of its own grid (views r11):
 
 ===== ===== ===== ===================== ======= ===================================
 net   layer count direction             width   positions (um)
@@ -316,27 +323,27 @@ M9    mesh, pins    1.6     16.2
 Widths and pitches are in um. The SRAM supply pins are on M4 and are taken
 up by the M5 straps over them.
 
-Static IR drop (signoff run s10 on r10, TT, the bench's workload activity,
+Static IR drop (signoff run s11 on r11, TT, the bench's workload activity,
 fed with ideal supplies from the 14 M9 pin shapes of each rail):
 
 ===== ======= ===== ============================================
 rail  worst   drop  worst node
 ===== ======= ===== ============================================
-VDD   13.9 mV 1.98% descriptor cache ``u_desc.g_aci[0]``,
+VDD   13.8 mV 1.97% descriptor cache ``u_desc.g_aci[0]``,
                     (207.382, 60.144)
-VSS   14.4 mV 2.06% the same cache, (207.382, 59.760)
+VSS   14.3 mV 2.05% the same cache, (207.382, 59.760)
 ===== ======= ===== ============================================
 
-The block drew 62.69 mW in that run, of which 43.81 mW was in the eight
-macros. s10 adds the specification's figures (3.0 mW per 256x128 staging bank
-and 1.5 mW per 128x64 descriptor cache, 18.0 mW in all) to each macro's
-Liberty power, which is 4.30 mW per cache and 2.15 mW per bank (25.81 mW in
-all). Our own analysis of r10, with the macros at the specification's figures
-alone, gives 38.94 mW, with 1.97% on VDD and 2.04% on VSS at the same cache
-(Salekhard-TBR analyses, Workload power and static IR). The flow's own report
-on r10 reads 2.91% on VDD and 2.77% on VSS at SS with its default activity
-(128 mW), and is not the judged figure. The macro models are typical-only, so
-every power figure is an estimate.
+The block drew 62.82 mW in that run, of which 43.81 mW was in the eight
+macros. The sign-off adds the specification's figures (3.0 mW per 256x128
+staging bank and 1.5 mW per 128x64 descriptor cache, 18.0 mW in all) to each
+macro's Liberty power, which is 4.30 mW per cache and 2.15 mW per bank (25.81
+mW in all). Our own analysis of r11, with the macros at the specification's
+figures alone, gives 38.97 mW, with 1.96% on VDD and 2.03% on VSS at the same
+cache (Salekhard-TBR analyses, Workload power and static IR). The flow's own
+report on r11 reads 2.68% on VDD and 3.11% on VSS at SS with its default
+activity (136 mW), and is not the judged figure. The macro models are
+typical-only, so every power figure is an estimate.
 
 These drops assume ideal supplies at every M9 pin. The specification's 3%
 per rail was applied to the block alone, and the top's drop down to the M9
@@ -394,17 +401,17 @@ Scan
 ----
 
 There are eight chains, stitched by location after placement, one set per
-clock domain (views r10, tbr_top.scan):
+clock domain (views r11, tbr_top.scan):
 
 ===== ============ ============= ======== =======
 chain in           out           clock    flops
 ===== ============ ============= ======== =======
-0     scan_in[0]   scan_out[0]   clk_core 2,517
-1     scan_in[1]   scan_out[1]   clk_core 2,502
-2     scan_in[2]   scan_out[2]   clk_core 2,519
-3     scan_in[3]   scan_out[3]   clk_core 2,553
-4     scan_in[4]   scan_out[4]   clk_phy  632
-5     scan_in[5]   scan_out[5]   clk_phy  637
+0     scan_in[0]   scan_out[0]   clk_core 2,514
+1     scan_in[1]   scan_out[1]   clk_core 2,501
+2     scan_in[2]   scan_out[2]   clk_core 2,524
+3     scan_in[3]   scan_out[3]   clk_core 2,552
+4     scan_in[4]   scan_out[4]   clk_phy  635
+5     scan_in[5]   scan_out[5]   clk_phy  634
 6     scan_in[6]   scan_out[6]   clk_fab  1,083
 7     scan_in[7]   scan_out[7]   clk_ring 641
 all                                       13,084
@@ -414,9 +421,10 @@ Every flop is on a chain and every chain holds the flops of one clock only,
 so no chain needs a lock-up latch. The SRAM macros are on no chain. The scan
 cell (SDFH) has only an inverted output, so every stage inverts the shifted
 data, and repair has put buffers and inverters between some stages. From end
-to end, chains 1 and 4 of r10 pass the data through uninverted and the other
-six invert it (``make scan-shift``). The chain file lists the order of the
-flops but not the polarity, which the test tool must take from the netlist.
+to end, chains 0, 2, 3 and 5 of r11 pass the data through uninverted and the
+other four invert it (``make scan-shift``). The chain file lists the order of
+the flops but not the polarity, which the test tool must take from the
+netlist.
 No chain ends on the first stage of a synchroniser.
 
 Shift mode (constraints/shift.sdc):
@@ -433,7 +441,7 @@ Shift mode (constraints/shift.sdc):
 * Resets take 3,000 ps input delay and a 10 ns maximum delay, with no hold
   check.
 
-On r10's routed netlist, ``make scan-shift`` shifted 80 bits through each of
+On r11's routed netlist, ``make scan-shift`` shifted 80 bits through each of
 the eight chains, and ``make scan-capture`` loaded, captured and unloaded 16
 patterns with 0 wrong and 0 unknown bits on all 13,084 flops (Verification,
 Scan capture). Capture timing, the macros' read data and the primary outputs
@@ -450,7 +458,7 @@ against the flat netlist with SPEF, under the same constraints. The box may
 be at most 10 ps optimistic and 20 ps pessimistic at any port.
 ``make views-check-rejects`` shows the check failing on a truncated FF model,
 on an abstract with M7 closed over the corridors, and on limits that no model
-meets. The views of r10 were written and checked by ``make signoff`` in the
+meets. The views of r11 were written and checked by ``make signoff`` in the
 clean checkout.
 
 ============================ ========================================================
@@ -476,75 +484,78 @@ tbr_top.scan                 chain ports, clock and length, then every flop's ch
                              and position
 ============================ ========================================================
 
-All 29 rows of the views check pass on r10. The DEF, LEF, GDS, netlists,
+All 29 rows of the views check pass on r11. The DEF, LEF, GDS, netlists,
 chains and shift SDC read back without a difference, and the black box
-matches the flat netlist at the ports as follows (views r10, 717 ports timed
+matches the flat netlist at the ports as follows (views r11, 717 ports timed
 at each corner):
 
 ====== ============================== ==============================
 corner largest optimism (setup)       largest pessimism (hold)
 ====== ============================== ==============================
-SS     6.6 ps at ``scan_out[5]``      6.6 ps at ``scan_out[5]``
-TT     7.0 ps at ``scan_out[5]``      7.1 ps at ``scan_out[5]``
-FF     7.3 ps at ``scan_out[5]``      7.4 ps at ``scan_out[5]``
+SS     7.2 ps at ``scan_out[2]``      8.1 ps at ``scan_out[2]``
+TT     8.6 ps at ``scan_out[2]``      9.2 ps at ``scan_out[2]``
+FF     9.7 ps at ``scan_out[2]``      10.0 ps at ``scan_out[2]``
 ====== ============================== ==============================
 
 Every difference is at an output, and the inputs agree to within 0.01 ps.
-Among the functional ports the worst is ``hq_sts_data[61]``, 6.1 ps
+Among the functional ports the worst is ``hq_sts_data[56]``, 7.6 ps
 optimistic at setup at FF (from the check's port tables). The four reset
 inputs are listed but not judged, because their bound is a
-``set_max_delay -ignore_clock_latency``. There the box shows up to 256.2 ps
-more slack than the flat netlist (``rst_core_n`` at SS, 900.8 against
-644.6 ps), so the top should take reset slack from the flat netlist.
+``set_max_delay -ignore_clock_latency``. There the box shows up to 270.9 ps
+more slack than the flat netlist (``rst_core_n`` at SS, 939.6 against
+668.7 ps), so the top should take reset slack from the flat netlist.
 
 Open items
 ----------
 
-These items are open on the r10 layout, each with its figure and source.
+These items are open on the r11 layout, each with its figure and source.
 
-* Hold at SS (s10, modes ``func`` and ``shift``): -1.1 ps on 1 of 26,909
-  endpoints, from ``u_desc.g_aci[0].gap_q[12]`` (QN) to
-  ``u_prefetch.u_core.written_row[14]`` (SI). The two flops are neighbours on
-  scan chain 3 (positions 1,340 and 1,341 in tbr_top.scan) with no gate
-  between them. The launch clock arrives at 247.6 ps (early) on g_stage's
-  part0 leaf and the capture clock at 304.1 ps (late) on g_fill's part0 leaf,
-  behind five delay cells. The ECO stage of r10 timed the same -1.1 ps, but
-  its hold mend swaps only gates and the path has none. A slower twin of the
-  launching flop or a hold buffer on the SI net is the next step, and the ECO
-  stage's buffer mend has not been run to completion. Hold is met at TT
-  (+4.2 ps) and FF (+8.3 ps) in s10. The miss stands in the sign-off pending
-  list for both modes.
-* Trunk layers (r10): M6 and M7 carry 26.1% of the trunk's wire rather than
+* Slew at FF (s11, modes ``func`` and ``shift``): 12 pins are over the
+  library's 320 ps limit, the worst at 334.7 ps (``_139656_/B``). All 12 are
+  loads of ``net10817``, on which the BUFx10 ``place10826`` drives 43 loads.
+  At SS and TT the worst of them reaches 306.9 and 314.5 ps, within the
+  limit. The ECO stage of r11 swapped the driver to its SLVT twin, which took
+  1.7 ps off, and no faster twin is left. Splitting the net with a second
+  buffer is the next step, and the ECO stage's buffer mend has not been run to
+  completion.
+* DRC (s11): the deck found one marker of rule V1.S.2 (corner-to-corner
+  spacing of two V1 vias with M2 end-caps) at (174.31, 144.35), within the
+  footprint of ``g_fill.u_icg``. Stock blocks have no marker of this rule, so
+  it is judged. The windows that the deck did not draw may hold more (Not
+  run, below).
+* Trunk layers (r11): M6 and M7 carry 14.1% of the trunk's wire rather than
   all of it as planned, and the trunk itself runs on M5. The global router
   offers no layer range for a single net, and holding every non-leaf clock
-  net to M6 and M7 overflowed the corridors in run r07a. The clock window is
-  met all the same (clk_core trunk, above).
-* Output hold at FF under the folded SDC (views r10): in the flat netlist at
-  FF without derates, 2 outputs have negative hold slack, -25.0 ps on
-  ``hq_sts_valid`` and -22.4 ps on ``hq_upd_ready``. The SDC holds the SS
-  arrivals, and the clock arrives earlier at FF. Sign-off, which keeps the
-  reference pins, finds output hold at FF met (worst +41.9 ps on
-  ``phy0_txvec_data[24]``, s10). The top should time FF hold against the
-  block's own constraints with reference pins until this is settled.
-* Model accuracy (views r10): the Liberty models are at most 7.3 ps
-  optimistic (``scan_out[5]``, setup at FF) against the 10 ps limit, and
-  6.1 ps on ``hq_sts_data[61]``. The top's margins at the block's outputs
+  net to M6 and M7 overflowed the corridors in run r07a. Whether the trunk's
+  layers add to the late g_lane0 sinks (next item) was not examined.
+* Clock window (r11, ``make check-clock``): 127 sinks of g_lane0 arrive after
+  the 350 ps ceiling of the planned window, the latest
+  (``u_lane0.u_build.tid_mask_q[0]``) at 356.2 ps at SS (clk_core trunk,
+  above). After the tree, the stage expected the routed tree at 282.0 to
+  316.9 ps, so the latest sink came 39.3 ps later than expected. The skew
+  stays within the check's 80 ps, and the clock checks of s11 (tree, port
+  skew and clock slew) pass. The cause has not been traced.
+* Output hold at FF under the folded SDC (views r11): in the flat netlist at
+  FF without derates, 15 outputs have negative hold slack, the worst -9.5 ps
+  on ``hq_sts_data[35]``, among them ``hq_upd_ready`` (-6.1 ps) and
+  ``scan_out[1]`` (-6.8 ps). The SDC holds the SS arrivals, and the clock
+  arrives earlier at FF. Sign-off, which keeps the reference pins, finds
+  output hold at FF met (worst +39.2 ps on ``phy2_txvec_data[23]``, s11). The
+  top should time FF hold against the block's own constraints with reference
+  pins until this is settled.
+* Model accuracy (views r11): the Liberty models are at most 9.7 ps
+  optimistic (``scan_out[2]``, setup at FF), close to the 10 ps limit, and
+  7.6 ps on ``hq_sts_data[56]``. The top's margins at the block's outputs
   should allow for this.
-* Size (s10): 84,338 synthesised standard cells (13,084 flops) and 91,419
+* Size (s11): 84,175 synthesised standard cells (13,084 flops) and 91,596
   placed standard cells, against the specification's estimate of about
-  50,000. They fit the frozen outline with 12,616 um2 of cell area, and the
-  size check of s10 passes.
-* RTL for simulation: the RTL that r10 was built from (commit efd5b60) does
-  not build in Icarus, because ``lane_build`` takes a part select behind a
-  variable index, and the four-state simulation of r10 failed on it. The RTL
-  of Release 1.0 reads the select through a named word. The logic is the
-  same, and the ``rtl`` check of r10's routed netlist against that RTL passes
-  (run rtl10r, Release 1.0, Build). The layout was not rebuilt from it.
-* Mutants (s10): 26 of 30 are caught in the all draw and 16 of 20 in the
+  50,000. They fit the frozen outline with 12,630 um2 of cell area, and the
+  size check of s11 passes.
+* Mutants (s11): 26 of 30 are caught in the all draw and 16 of 20 in the
   control draw, both above the limits. The four survivors of the all draw
   change no output that the interface shows (Verification, Mutants that no
   run can catch).
 * Not run: scan capture timing, power and IR at any corner but TT, and DRC
-  outside the 77 of 384 windows that the deck of s10 drew. LVS on this kit
+  outside the 77 of 384 windows that the deck of s11 drew. LVS on this kit
   traces the metal and vias of the GDS to the cells' pins and extracts no
-  device (s10).
+  device (s11).

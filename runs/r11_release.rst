@@ -96,10 +96,11 @@ r10:
 
 * Slew. net10817 is a BUFx10 that repair placed during placement, driving
   43 loads (AOI21, OA21, NAND2) over about 40 x 13 um south of the banks
-  (x 168 to 208 um). Its routed load gives 336 ps at the far pins. A faster
-  twin of its input driver (an AND3x1) was tried on a copy of r11's routed
-  database and changed nothing, so that change was not kept. The net needs splitting, by
-  a tighter slew margin before routing or by the ECO stage's buffer mend.
+  (x 168 to 208 um). Its far pins see 334.7 ps at FF in s11 (at SS the
+  worst is 306.9 ps, within the limit). A faster twin of its input driver
+  (an AND3x1) was tried on a copy of r11's routed database and changed
+  nothing, so that change was not kept. The net needs splitting, by a
+  tighter slew margin before routing or by the ECO stage's buffer mend.
 * DRC. One V1.S.2 marker (corner-to-corner spacing of two V1 cuts with M2
   end-caps), which the router's own rules do not check.
 * Clock window. ``clk_lane0_part1``'s estimate was 340.1 to 356.1 ps and its

@@ -90,15 +90,19 @@ Open (each in signoff/pending with its figure, or below):
   Threshold swaps of the driver and of its input driver gained 1.7 ps; the
   net needs a split by a buffer, which needs the ECO stage's routing mend.
 * DRC (pending `tbr:drc:rule/V1.S.2`): one V1 corner-to-corner marker at
-  (174.31, 144.35) um that the detailed router's rules do not model; r10 had
-  none.
+  (174.31, 144.35) um, inside the footprint of the clock gate `g_fill.u_icg`,
+  that the detailed router's rules do not model; r10 had none.
+* Output hold at FF under the folded port SDC of the hand-off (views r11):
+  15 outputs negative, worst -9.5 ps on `hq_sts_data[35]`; signoff, which
+  keeps the reference pins, meets hold at FF (doc/integration.rst).
 * Clock window (own check): branch `clk_lane0_part1` came out at its
   estimate (356.1 ps) instead of the expected routed 316.9 ps, so the trunk
   gain that the padding counts on did not appear there; 127 sinks lie over
   350 ps (worst 356.2 ps). r10, with the same padding rule, had none outside.
   The trunk's layers are the cause to chase (next item).
-* The trunk routes mostly on M4 to M6 (its share on M6 and M7 is in
-  doc/analyses.rst): holding the trunk alone to M6 and M7 needs a per-net
+* The trunk routes mostly on M4 and M5: M6 and M7 carry 14.1% of its wire
+  in r11 (26.1% in r10), and the branches to the gates run on M4 and M5
+  (doc/analyses.rst). Holding the trunk alone to M6 and M7 needs a per-net
   layer range, which the global router does not offer (`set_routing_layers
   -clock` holds every non-leaf clock net, and overflowed the corridors in
   r07a).
