@@ -112,7 +112,9 @@ Open (each in signoff/pending with its figure, or below):
 * Record: s11 failed `record` on the routed wire (669,982 um against the
   recorded 614,051 um). `signoff run --record --only routing,placement,power`
   on r11's build renewed runs/signoff.csv (commit 64d7fad); `make signoff`
-  was not run again after that commit.
+  was not run again after that commit. `signoff run --release` on the same
+  build at that commit ends SIGNOFF FAIL with 26 passed, failed only on the
+  two open rows above, drc and electrical (doc/release.rst).
 * Size: 84,175 synthesised standard cells against the requirements' estimate
   of about 50,000, with `PHY_FIFO_DEPTH` at its lower bound; the plan's table
   of cells per unit (doc/plan.rst, Synthesised size per unit) shows the lanes
