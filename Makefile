@@ -251,12 +251,19 @@ LAYOUT_LOGS := $(LAYOUT_HOME)/logs/asap7/tbr_top/base
 # ECO_MEND=0 reports only. ECO_MEND=1 mends setup and slew misses by moving
 # cells to a faster threshold of the same footprint (the kit's L, SL and R
 # cells differ only in implant layers), which leaves every wire as routed.
-# ECO_MEND=2 adds repair with new buffers and routes their nets, reading the
-# SPEF of an earlier pass; its detailed route has not yet run to completion.
-ECO_MEND ?= 1
+# ECO_MEND=2 (the default) adds the clock window mend, repair with new
+# buffers and the listed signoff markers, and routes again the nets that it
+# touched. It reads the SPEF of the database as routed, which a first pass
+# with ECO_MEND=0 writes (5_4_eco_report.log), since extraction in the same
+# session would drop the router's patches.
+ECO_MEND ?= 2
 
 eco:
 	$(ORFS_LAYOUT) vars
+	if [ "$(ECO_MEND)" = 2 ]; then \
+		. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=0 openroad -exit -no_splash -threads $(NUM_CORES) \
+			$(CURDIR)/flow/eco.tcl -log $(LAYOUT_LOGS)/5_4_eco_report.log; \
+	fi
 	. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=$(ECO_MEND) openroad -exit -no_splash -threads $(NUM_CORES) \
 		$(CURDIR)/flow/eco.tcl -log $(LAYOUT_LOGS)/5_4_eco.log
 	$(ORFS_LAYOUT) do-5_route.sdc

@@ -7,10 +7,13 @@
 # as ECO_MEND (see MENDING below) allows:
 #   - setup misses and max-slew pins by threshold-voltage swaps, which keep
 #     every wire;
-#   - then, what the swaps leave, by repair_design and repair_timing with
-#     only new and resized cells moving in legalisation, and the detailed
-#     router's leftover markers (5_route_drc.rpt), by routing again only the
-#     nets whose pins changed or that carry a marker.
+#   - then, with ECO_MEND = 2, what the swaps leave: clock pins later than
+#     the window (by stronger clock buffers below the gates), slew (by a
+#     split of the net), setup and hold (by repair_timing), with only new
+#     and resized cells moving in legalisation; the detailed router's
+#     leftover markers (5_route_drc.rpt) and the signoff markers listed in
+#     flow/eco_markers.txt; and it routes again only the nets whose pins
+#     changed or that carry a marker.
 # Without misses or markers, or with ECO_MEND = 0, the database passes
 # through unchanged. The stage writes 5_route.odb, which the final report
 # reads, and its own report, 5_eco.rpt. It starts again from
@@ -127,7 +130,70 @@ read_sdc $::env(TBR_SDC_FILE)
 lassign [eco_timing routed] setup hold
 set slew_pins [eco_slew routed]
 
-if {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && $markers == 0} {
+# CLOCK WINDOW
+# The plan puts every clk_core register and macro clock pin between 270 and
+# 350 ps at SS, routed and extracted. The tree aims inside that window on an
+# estimate less an expected gain of the routed trunk (flow/post_cts.tcl); on
+# run r11 one branch, clk_lane0_part1, came out at its estimate instead, up
+# to 356.2 ps, because its level-1 net ran 131 um on M4 and M5 to a leaf
+# 40 um from its siblings and took 23 ps more than estimated. Pins later than
+# the ceiling below, 5 ps inside the window, are mended (CLOCK WINDOW MEND).
+set clock_ceiling 345.0
+set clock_floor 275.0
+proc clock_sink_pins {} {
+  return [all_registers -clock [get_clocks clk_core] -clock_pins]
+}
+proc clock_window {} {
+  set low ""
+  set high ""
+  set late {}
+  foreach pin [clock_sink_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    if {$low eq "" || $arrival < $low} { set low $arrival }
+    if {$high eq "" || $arrival > $high} { set high $arrival }
+    if {$arrival > $::clock_ceiling} {
+      lappend late $pin
+    }
+  }
+  return [list $low $high $late]
+}
+proc eco_clock {label} {
+  lassign [clock_window] low high late
+  eco_note [format "%-8s clk_core sinks %.1f to %.1f ps at SS, %d later than %.1f ps" \
+    $label $low $high [llength $late] $::clock_ceiling]
+  return $late
+}
+set late_clock [eco_clock routed]
+
+# SIGNOFF MARKERS
+# flow/eco_markers.txt lists markers that signoff's DRC found on an earlier
+# run of this same layout and that the detailed router does not model, one a
+# line: rule, cut layer and box in um. Each is mended by a keep-out on that
+# cut layer over the marker, grown by 30 nm, through which the nets whose
+# cuts lie there are routed again.
+set signoff_markers {}
+set marker_file [file join [file dirname [info script]] eco_markers.txt]
+if {[file exists $marker_file]} {
+  set f [open $marker_file]
+  foreach line [split [read $f] "\n"] {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 6 || ![string is double -strict [lindex $line 2]]} {
+      error "ECO: unreadable marker line '$line' in $marker_file"
+    }
+    lappend signoff_markers $line
+  }
+  close $f
+}
+eco_note "signoff markers listed: [llength $signoff_markers]"
+
+if {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && $markers == 0
+    && [llength $late_clock] == 0 && [llength $signoff_markers] == 0} {
   eco_note "nothing to mend: the database passes through"
   close $out
   exit
@@ -371,11 +437,15 @@ dict for {name change} $swaps {
 lassign [eco_timing swapped] setup hold
 set slew_pins [eco_slew swapped]
 
-set mended [expr {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && $markers == 0}]
+set mended [expr {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && $markers == 0
+  && [llength $late_clock] == 0 && [llength $signoff_markers] == 0}]
 
 # The swaps go into the router's own database, which still holds its
 # patches, and the wires on every swapped cell's pins are compared.
 if {$::env(ECO_MEND) == 1} {
+  if {[llength $late_clock] > 0 || [llength $signoff_markers] > 0} {
+    eco_note "left for ECO_MEND = 2: [llength $late_clock] late clock pins, [llength $signoff_markers] signoff markers"
+  }
   set router_db [odb::dbDatabase_create]
   odb::read_db $router_db $::env(RESULTS_DIR)/5_3_fillcell.odb
   set router_block [[$router_db getChip] getBlock]
@@ -422,11 +492,11 @@ if {$mended} {
 # Only with ECO_MEND = 2. The database in memory is still the router's, since
 # nothing was extracted in this session. Note that in a fresh session the
 # detailed router takes the whole block however few nets lost their wires:
-# on r07 with six such nets it found access points for every instance
-# (22 minutes at 4 threads), assigned tracks to every guide (726,194 wires,
-# as in the full route) and passed 13.9 GB in its first pass over all tiles
-# before 10% of it was done. That is more than the stage may take beside
-# another route.
+# it finds access points for every instance (about 10 minutes at 12
+# threads), assigns tracks to every guide and passes over every tile once,
+# keeping the wires it finds clean (r07 with six such nets was stopped in
+# that pass at 4 threads; on r11's database at 12 threads it reached 10% in
+# 3 min 40 s with no marker, at 19.5 GB).
 
 # SNAPSHOT
 # Every net's pins and wire as the router left it and, once the fill is out,
@@ -508,7 +578,176 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if {[llength $slew_pins] > 0} {
+
+# CLOCK WINDOW MEND
+# Each clock buffer on the path of a late pin, from its regional gate down to
+# its leaf, may take the next drive strength of its own threshold (BUFx12 to
+# BUFx12f to BUFx16f, and so on), one buffer at a time: the one that brings
+# the latest clk_core pin earliest, timed with the extracted parasitics of
+# the nets as routed, until no pin is later than the ceiling. No step may
+# take the earliest pin under the floor (275 ps) or the spread over 75 ps.
+# Gates and the trunk above them serve whole regions and are left alone. The
+# resized buffers move in legalisation and their nets are routed again. On
+# r11's routed database, BUFx16f in place of the three BUFx12 below
+# g_lane0.u_icg on the path to clk_lane0_part1's late leaves timed the
+# latest pin at 340.7 ps against 356.2.
+set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc stronger_buffer {inst} {
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+    return NULL
+  }
+  set index [lsearch -exact $::buffer_ladder $size]
+  if {$index < 0} {
+    return NULL
+  }
+  foreach next [lrange $::buffer_ladder [expr {$index + 1}] end] {
+    set master [[ord::get_db] findMaster ${next}_ASAP7_75t_$vt]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return NULL
+}
+proc clock_path_buffers {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set path {}
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend path $inst
+    set iterm [$inst findITerm A]
+  }
+  return $path
+}
+set clock_resized {}
+set clock_steps 0
+while {[llength $late_clock] > 0 && $clock_steps < 20} {
+  set candidates [dict create]
+  foreach pin $late_clock {
+    foreach inst [clock_path_buffers $pin] {
+      dict set candidates [$inst getName] $inst
+    }
+  }
+  lassign [clock_window] low high late
+  set best NULL
+  set best_high $high
+  dict for {name inst} $candidates {
+    set master [stronger_buffer $inst]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    lassign [clock_window] try_low try_high try_late
+    if {$try_high < $best_high - 0.05 && $try_low >= $clock_floor && $try_high - $try_low <= 75.0} {
+      set best $inst
+      set best_high $try_high
+    }
+    $inst swapMaster $old
+  }
+  if {$best eq "NULL"} {
+    eco_note [format "clock window: no stronger buffer brings the latest pin (%.1f ps) earlier" $high]
+    break
+  }
+  set old_name [[$best getMaster] getName]
+  $best swapMaster [stronger_buffer $best]
+  $best setPlacementStatus PLACED
+  lappend clock_resized [$best getName]
+  eco_note [format "clock window: %s %s -> %s, latest pin %.1f ps" \
+    [$best getName] $old_name [[$best getMaster] getName] $best_high]
+  incr clock_steps
+  lassign [clock_window] low high late_clock
+}
+set late_clock [eco_clock "clock"]
+lassign [eco_timing clock] setup hold
+
+# SLEW SPLIT
+# repair_design sizes and buffers on estimated parasitics, which a routed
+# database read with its SPEF does not have (EST-0027): on r11 it found the
+# net over the limit and changed nothing. A net whose routed slew breaks the
+# limit and whose driver is a buffer without a faster twin is therefore split
+# here, as the tree's leaf split does: its loads are cut in two along the
+# longer side of their spread, and the half farther from the driver takes a
+# twin of the driver, placed at that half's middle and driven from the same
+# net. r11's net10817 (a BUFx10 on 43 loads over 40 um) read 334.7 ps at FF
+# against 320.
+set dbu [$block getDbUnitsPerMicron]
+set split_nets {}
+foreach line $slew_pins {
+  regexp {^(\S+)} $line -> name
+  set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  if {[lsearch -exact $split_nets [$net getName]] < 0} {
+    lappend split_nets [$net getName]
+  }
+}
+set slew_split 0
+foreach net_name $split_nets {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    eco_note "slew net $net_name: its driver is no buffer, left to repair_design"
+    continue
+  }
+  set buffer [$driver getInst]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set halves [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  lassign [$buffer getLocation] bx by
+  set far ""
+  foreach group $halves {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+    if {$far eq "" || $distance > $far_distance} {
+      set far $group
+      set far_distance $distance
+      set far_centre [list $cx $cy]
+    }
+  }
+  set twin_name [$buffer getName]_split
+  set twin [odb::dbInst_create $block [$buffer getMaster] $twin_name]
+  set twin_net [odb::dbNet_create $block $twin_name]
+  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation {*}$far_centre
+  $twin setPlacementStatus PLACED
+  incr slew_split
+  eco_note [format "slew split: %s (%s, %d loads): %d loads to %s at (%.1f, %.1f)" $net_name \
+    [[$buffer getMaster] getName] [llength $loads] [llength $far] $twin_name \
+    [expr {[lindex $far_centre 0] / double($dbu)}] [expr {[lindex $far_centre 1] / double($dbu)}]]
+}
+global_connect
+if {[llength $slew_pins] > 0 && $slew_split < [llength $split_nets]} {
   repair_design -verbose
 }
 if {[worst_slack -max] < 0} {
@@ -582,6 +821,60 @@ foreach net [signal_nets] {
     }
   }
 }
+# Signoff markers: every signal net with a cut on the marker's layer inside
+# the grown box is routed again, around a keep-out on that layer.
+proc cuts_in_box {net layer box} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  lassign $box x1 y1 x2 y2
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {0 0}
+  set found 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      foreach cut [[$decoder getTechVia] getBoxes] {
+        if {[$cut getTechLayer] eq "NULL" || [[$cut getTechLayer] getName] ne $layer} {
+          continue
+        }
+        lassign $point x y
+        if {$x + [$cut xMax] > $x1 && $x + [$cut xMin] < $x2 && $y + [$cut yMax] > $y1 && $y + [$cut yMin] < $y2} {
+          set found 1
+        }
+      }
+    }
+  }
+  return $found
+}
+set keep_outs {}
+set dbu [$block getDbUnitsPerMicron]
+foreach marker $signoff_markers {
+  lassign $marker rule layer_name mx1 my1 mx2 my2
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "ECO: marker $rule names no layer $layer_name"
+  }
+  set grow 0.030
+  set box [lmap value [list [expr {$mx1 - $grow}] [expr {$my1 - $grow}] [expr {$mx2 + $grow}] [expr {$my2 + $grow}]] \
+    {expr {round($value * $dbu)}}]
+  set nets {}
+  foreach net [signal_nets] {
+    if {[cuts_in_box $net $layer_name $box]} {
+      lappend nets [$net getName]
+      dict set dirty [$net getName] 1
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "ECO: no $layer_name cut of a signal net at the $rule marker ($mx1 $my1 $mx2 $my2)"
+  }
+  lappend keep_outs [odb::dbObstruction_create $block $layer {*}$box]
+  eco_note "signoff marker $rule at ($mx1, $my1): $layer_name keep-out [join $box { }], nets [join $nets {, }]"
+}
+
 set destroyed 0
 foreach name [dict keys $dirty] {
   set wire [[$block findNet $name] getWire]
@@ -597,6 +890,10 @@ eco_list net [lsort [dict keys $dirty]]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+foreach keep_out $keep_outs {
+  odb::dbObstruction_destroy $keep_out
+}
 
 # The router may rip up neighbours of the changed nets to clear a marker.
 set unwired {}
@@ -630,4 +927,5 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract $spef
 eco_timing mended
 eco_slew mended
+eco_clock mended
 close $out
