@@ -389,11 +389,11 @@ views:
 			VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(VIEWS_WORK) \
 			$(VIEWS_OPENROAD) flow/views/timing_model.tcl -log $(VIEWS_WORK)/model_$$corner.log ) || exit 1; \
 	done
-	for mode in func shift; do \
-		( corner=SS && $(VIEWS_LIBS) && VIEWS_SDC=constraints/$$mode.sdc VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(FINAL_SPEF) \
+	for mode in func shift; do for corner in SS TT FF; do \
+		( $(VIEWS_LIBS) && VIEWS_CORNER=$$corner VIEWS_SDC=constraints/$$mode.sdc VIEWS_ODB=$(FINAL_ODB) VIEWS_SPEF=$(FINAL_SPEF) \
 			VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(VIEWS_WORK) \
-			$(VIEWS_OPENROAD) flow/views/port_sdc.tcl -log $(VIEWS_WORK)/sdc_$$mode.log ) || exit 1; \
-	done
+			$(VIEWS_OPENROAD) flow/views/port_sdc.tcl -log $(VIEWS_WORK)/sdc_$${mode}_$$corner.log ) || exit 1; \
+	done; done
 
 # Each view is read back by the tool that uses it (flow/views/check.sh), and
 # each corner's models are timed as a black box against the flat netlist
@@ -426,7 +426,7 @@ views-check-rejects:
 	grep "^FAIL LEF M7 corridors" $(VIEWS_BAD)/check.log
 	grep "^FAIL FF box" $(VIEWS_BAD)/check.log
 	! tclsh flow/views/compare.tcl SS $(VIEWS_WORK)/check/SS_flat.tsv $(VIEWS_WORK)/check/SS_box.tsv -1 -1 \
-		$(HANDOFF)/tbr_top.func.sdc > $(VIEWS_BAD)/limits.log
+		$(HANDOFF)/tbr_top.func.SS.sdc > $(VIEWS_BAD)/limits.log
 	grep "^FAIL SS setup" $(VIEWS_BAD)/limits.log
 
 # SIGN-OFF

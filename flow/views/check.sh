@@ -44,13 +44,14 @@ for current in $steps; do
     files)
       missing=""
       for view in tbr_top.gds tbr_top.def tbr_top.lef tbr_top.v tbr_top_physical.v tbr_top.scan \
-        tbr_top.func.sdc tbr_top.shift.sdc tbr_top_SS.lib tbr_top_TT.lib tbr_top_FF.lib \
+        tbr_top.func.SS.sdc tbr_top.func.TT.sdc tbr_top.func.FF.sdc \
+        tbr_top.shift.SS.sdc tbr_top.shift.TT.sdc tbr_top.shift.FF.sdc tbr_top_SS.lib tbr_top_TT.lib tbr_top_FF.lib \
         tbr_top_SS_min.lib tbr_top_TT_min.lib tbr_top_FF_min.lib \
         tbr_top_SS.spef tbr_top_TT.spef tbr_top_FF.spef; do
         [ -s "$handoff/$view" ] || missing="$missing $view"
       done
       if [ -z "$missing" ]; then
-        printf 'PASS %-28s %s\n' "views present" "17 views in $handoff" >> "$rows"
+        printf 'PASS %-28s %s\n' "views present" "21 views in $handoff" >> "$rows"
       else
         printf 'FAIL %-28s %s\n' "views present" "missing or empty:$missing" >> "$rows"
       fi
@@ -93,7 +94,7 @@ for current in $steps; do
       done
       step "$current comparison" "$work/${current}_compare.log" \
         tclsh "$here/compare.tcl" $current "$work/${current}_flat.tsv" "$work/${current}_box.tsv" $optimism_limit $pessimism_limit \
-        "$handoff/tbr_top.func.sdc"
+        "$handoff/tbr_top.func.$current.sdc"
       ;;
 
     shift)
@@ -122,7 +123,7 @@ failed=$(grep -c '^FAIL ' "$rows")
 {
   echo "Hand-off views in $handoff, read back by OpenROAD, OpenSTA and KLayout."
   echo "Port slack, black box (Liberty models) against flat (netlist with SPEF), both under"
-  echo "tbr_top.func.sdc without derates. The box may be at most $optimism_limit ps optimistic"
+  echo "the corner's tbr_top.func.CORNER.sdc without derates. The box may be at most $optimism_limit ps optimistic"
   echo "and $pessimism_limit ps pessimistic at any port."
   echo
   cat "$rows"

@@ -1,7 +1,8 @@
 set drop {set_driving_cell}
 source [file join [file dirname [info script]] load.tcl]
 set design [[ord::get_db_block] getName]
-set written $::env(VIEWS_WORK)/${sdc_name}_written.sdc
+set corner $::env(VIEWS_CORNER)
+set written $::env(VIEWS_WORK)/${sdc_name}_${corner}_written.sdc
 write_sdc -no_timestamp $written
 
 # PORT BUDGETS AT THE PORTS
@@ -9,7 +10,11 @@ write_sdc -no_timestamp $written
 # near the mean of the tree (-reference_pin). The top sees only the block's
 # ports, so each such delay gets the arrival at that pin folded in: added for
 # an input, subtracted for an output. The arrival is taken without derates,
-# because the top applies its own OCV on the way to the port.
+# because the top applies its own OCV on the way to the port. Clock arrivals
+# differ by corner (the clk_core mean is about 284 ps at SS and 191 ps at
+# FF), so each corner gets its own file, written in a session with only that
+# corner's libraries: folded at SS alone, the hold checks of the outputs at
+# FF read up to 9.5 ps negative (views r11) where signoff met them.
 proc arrival {pin side} {
   global arrivals
   if {![info exists arrivals($pin,$side)]} {
@@ -67,8 +72,8 @@ dict for {pin sides} $references {
 }
 puts "Port delays folded: $folded"
 
-set channel [open $::env(VIEWS_DIR)/${design}.$sdc_name.sdc w]
-puts $channel "# $sdc_name.sdc as the top sees $design: written by flow/views/port_sdc.tcl"
-puts $channel "# from constraints/$sdc_name.sdc on the routed database at the slow corner."
+set channel [open $::env(VIEWS_DIR)/${design}.$sdc_name.$corner.sdc w]
+puts $channel "# $sdc_name.sdc as the top sees $design at corner $corner: written by"
+puts $channel "# flow/views/port_sdc.tcl from constraints/$sdc_name.sdc on the routed database."
 puts $channel [join $lines "\n"]
 close $channel

@@ -40,10 +40,10 @@ if {$side eq "flat"} {
 }
 
 # CONSTRAINTS
-# Both runs read the mode's SDC as the top sees it, without its derates,
+# Both runs read the SDC of the mode and corner as the top sees it, without its derates,
 # since the model holds the block's delays without OCV. The comparison then
 # judges the model alone.
-set channel [open $dir/tbr_top.$mode.sdc]
+set channel [open $dir/tbr_top.$mode.$corner.sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_timing_derate\s}]
 close $channel
 set constraints $::env(VIEWS_WORK)/${mode}_${side}_$corner.sdc
