@@ -56,6 +56,13 @@ together carry 14.1% of the trunk's wire. The global router offers no
 per-net layer range that would hold the trunk alone to M6 and M7, and
 holding every non-leaf clock net there overflowed the corridors in run r07a.
 
+On r12, whose ECO stage routed eight nets again (two of them trunk nets,
+``clk_lane0`` and ``clk_tap_fill``) and moved 152 others, among them the gate
+outputs of g_lane1, g_lane2, g_stage, g_fill and g_select, ``make trunk-wire
+ANALYSIS_RUN=r12`` reads 1,959.6 um in all, 136.7 um of the trunk on M5,
+234.7 um of the taps on M6 and 14.0% on M6 and M7, with no block metal on M7
+in the corridors (record r12_eco).
+
 The same script counts block metal on M7 in each corridor, taking the
 corridors from the M7 blockages in the database: routed wires and vias of
 signal and clock nets, supply wires and vias, pins and macro obstructions.
@@ -219,6 +226,8 @@ What was not run
 * The congestion figures rest on the run's guides and a capacity model of our
   own, held against the router's totals above. The router's own per-edge
   capacities were not read.
-* The figures are from r11, the release layout, which signoff run s11 has
-  not passed (Salekhard-TBR integration notes). A later closing run needs the
-  same targets.
+* The figures are from r11, whose routes r12 keeps but for the ECO stage's
+  eight nets and the 152 that its route moved. On r12 only the trunk-wire
+  target ran again (above); congestion (global route, the same as r11's)
+  and the workload power were not run on r12, where signoff's power is
+  62.81 mW against s11's 62.82 mW.

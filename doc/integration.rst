@@ -11,13 +11,13 @@ AXI4 fabric and the register ring. The functions behind the ports are in the
 interface note (Salekhard-TBR interface). These notes give what the chip team
 needs to place, clock, power and test the block.
 
-The block is not signed off. Signoff run s11 on the GDS of run r11 ends
-SIGNOFF FAIL with 25 checks passed and three failed. ``electrical`` finds 12
-pins over the slew limit at FF, and ``drc`` one via spacing marker (see Open
-items). ``record`` fails because the routed wire, 669,982 um, lies more than
-the allowed 12,300 um above the 614,050 um recorded for an earlier layout
-(the record has since been renewed from r11).
-Timing is met in both modes at every corner. Release 1.0 is the r11 layout.
+Release 1.0 is the layout of run r12: r11's placement, tree and routes with
+the ECO stage's mend of r11's last misses (a clock window overrun, 12 slew
+pins of one net and one via spacing marker). Signoff run s12 on its GDS
+passed every check and failed only on the three pending rows of those
+misses, which found nothing left to excuse and have been removed (Salekhard-TBR
+release 1.0 gives the release run's verdict). Timing is met in both modes at
+every corner, and every own check passes on the routed database.
 Every figure below names its source in the table that follows, and the same
 commands renew the figures for a later layout.
 
@@ -31,6 +31,13 @@ r11        routed database, GDS and extracted SPEF of     ``make signoff`` in a 
 s11        ``signoff run signoff/tbr.toml`` on r11's GDS  ``make signoff-run``
            in modes ``func`` and ``shift``
 views r11  hand-off views written from r11 and read       ``make views views-check``
+           back by ``views-check``
+r12        r11's routed database after the ECO stage      ``make eco gds`` on r11's build,
+           of commit 510b651, and the own checks on it    then ``make signoff-checks``
+           (run record "r12: the ECO stage's routing
+           mend on r11")
+s12        ``signoff run signoff/tbr.toml`` on r12's GDS  ``make signoff-run``
+views r12  hand-off views written from r12 and read       ``make views views-check``
            back by ``views-check``
 ========== ============================================== ==================================
 
@@ -138,17 +145,18 @@ each gate drives a branch across to that gate. A gate is an ICGx8DC (SLVT)
 placed at the median of its registers, and it drives the roots of the local
 trees of its region, one for each part of the region. A part more than 150 um
 from its gate gets a clone of the gate beside it, on a trunk branch of its own
-and on the gate's enable and test enable. In r11 there is one such clone,
+and on the gate's enable and test enable. In r11 and r12 there is one such clone,
 ``g_lane1.u_icg_4``, for part 4 of lane 1. The trunk nets carry a
 non-default rule of double spacing on M2 to M7 and triple width on M6 and M7.
-In the routed r11 the trunk runs south on M5 (137.2 of its 138.6 um), and
-only the branches to g_lane0, g_lane1 and g_select run on M6 (236 of the
-branches' 446 um). The rest stay on M4, so M6 and M7 carry 14.1% of the
-trunk's wire (Salekhard-TBR analyses, Trunk wire and M7 corridors).
+In the routed r12 the trunk runs south on M5 (136.7 of its 138.7 um), and
+only the branches to g_lane0, g_lane1 and g_select run on M6 (234.7 of the
+branches' 446.8 um). The rest stay on M4, so M6 and M7 carry 14.0% of the
+trunk's wire (``make trunk-wire`` on r12; r11's table, 14.1%, is in
+Salekhard-TBR analyses, Trunk wire and M7 corridors).
 
-Trunk cells in the routed database (run r11, lower-left corners). The last
-column is the late arrival at the gate's CLK pin at SS, with the SDC's
-derates and the extracted SPEF, as the gate-enable part of
+Trunk cells in the routed database (run r12, lower-left corners, the same as
+in r11). The last column is the late arrival at the gate's CLK pin at SS,
+with the SDC's derates and the extracted SPEF, as the gate-enable part of
 ``make check-clock`` times it.
 
 =================== ========== ===================== ==================== =========
@@ -156,14 +164,14 @@ region              branch y   gate                  gate location (um)   CLK at
                     (um)
 =================== ========== ===================== ==================== =========
 (root)              150.120
-``g_fill``          143.910    ``g_fill.u_icg``      (174.042, 144.180)   77.6 ps
-``g_stage``         100.710    ``g_stage.u_icg``     (137.808, 100.980)   90.7 ps
+``g_fill``          143.910    ``g_fill.u_icg``      (174.042, 144.180)   77.5 ps
+``g_stage``         100.710    ``g_stage.u_icg``     (137.808, 100.980)   90.8 ps
 ``g_select``        97.740     ``g_select.u_icg``    (65.070, 97.740)     104.1 ps
-``g_lane1``         93.420     ``g_lane1.u_icg``     (47.250, 93.420)     109.0 ps
-``g_lane0``         55.350     ``g_lane0.u_icg``     (65.772, 55.350)     116.1 ps
-``g_lane1``, clone  32.940     ``g_lane1.u_icg_4``   (191.808, 33.210)    118.6 ps
-``g_lane2``         29.160     ``g_lane2.u_icg``     (65.772, 29.160)     123.7 ps
-``g_config``        12.690     ``g_config.u_icg``    (118.800, 12.420)    111.2 ps
+``g_lane1``         93.420     ``g_lane1.u_icg``     (47.250, 93.420)     109.2 ps
+``g_lane0``         55.350     ``g_lane0.u_icg``     (65.772, 55.350)     116.2 ps
+``g_lane1``, clone  32.940     ``g_lane1.u_icg_4``   (191.808, 33.210)    118.9 ps
+``g_lane2``         29.160     ``g_lane2.u_icg``     (65.772, 29.160)     124.2 ps
+``g_config``        12.690     ``g_config.u_icg``    (118.800, 12.420)    111.4 ps
 =================== ========== ===================== ==================== =========
 
 The root and every branch buffer sit at x = 138.726 um. Each of the seven gates
@@ -171,9 +179,9 @@ also has an ungated branch beside it (``clk_free_*``) for the enable
 registers, the synchronisers and a few registers that must see events while
 their region sleeps. The clone has none. Every enable meets setup and hold
 at SS and FF on the seven gates and the clone (32 checks, least slack
-178.8 ps at hold at FF on ``g_config``, r11).
+178.8 ps at hold at FF on ``g_config``, r12).
 
-Region latencies for the top's clock budget (run r11, late rising arrivals at
+Region latencies for the top's clock budget (run r12, late rising arrivals at
 SS with the SDC's 5% derate, ``make check-clock`` with the extracted SPEF).
 A region's row includes the sinks behind its clones, and the eight macro
 clock pins are in ``g_stage``.
@@ -181,23 +189,24 @@ clock pins are in ``g_stage``.
 ============ ====================== ======
 region       SS routed              sinks
 ============ ====================== ======
-g_lane0      295.7 - 356.2 ps       2,313
-g_lane1      279.6 - 325.8 ps       2,313
-g_lane2      292.1 - 327.6 ps       2,313
-g_stage      283.5 - 311.9 ps       1,546
-g_fill       286.8 - 316.1 ps       687
+g_lane0      295.9 - 329.9 ps       2,313
+g_lane1      279.8 - 326.2 ps       2,313
+g_lane2      294.2 - 329.1 ps       2,313
+g_stage      285.4 - 312.7 ps       1,546
+g_fill       286.8 - 316.0 ps       687
 g_select     287.9 - 309.1 ps       120
-g_config     300.5 - 327.1 ps       495
-ungated      282.5 - 316.8 ps       312
-all          279.6 - 356.2 ps       10,099
+g_config     300.8 - 327.7 ps       495
+ungated      282.7 - 317.5 ps       312
+all          279.8 - 329.9 ps       10,099
 ============ ====================== ======
 
-The clk_core pin therefore presents 279.6 to 356.2 ps of insertion at SS to
-every flop and macro clock pin (76.7 ps skew). This overruns the planned
-window of 270 to 350 ps. In g_lane0, 127 sinks arrive after 350 ps, and
-``make check-clock`` fails on the window and on the insertion (see Open
-items). The top should balance the registers that face the ``hq_`` ports to
-the block's mean arrival (next section), not to the pin.
+The clk_core pin therefore presents 279.8 to 329.9 ps of insertion at SS to
+every flop and macro clock pin (50.1 ps skew), inside the planned window of
+270 to 350 ps, and ``make check-clock`` passes. In r11, g_lane0 reached
+356.2 ps, until the ECO stage gave two buffers of that region's tree the
+next drive strength (record r12_eco). The top should balance the registers
+that face the ``hq_`` ports to the block's mean arrival (next section), not
+to the pin.
 
 Port budgets
 ------------
@@ -233,32 +242,39 @@ Other ports in ``func``:
   of one period of that clock from the port, and no hold check. It feeds only
   the first stage of its synchroniser.
 
-The top sees only the ports, so tbr_top.func.sdc and tbr_top.shift.sdc in the
-hand-off have each reference arrival folded into the number, added to an
-input delay and taken off an output delay. The arrival is taken at SS
-without derates. The folded values of ``func`` (views r11):
+The top sees only the ports, so the hand-off's port SDCs have each reference
+arrival folded into the number, added to an input delay and taken off an
+output delay. The arrival is taken without derates, and at each corner in a
+session of its own, since the clocks arrive earlier at FF than at SS: one
+file per mode and corner, tbr_top.func.SS.sdc to tbr_top.shift.FF.sdc. The
+top times each corner under that corner's file. The folded values of
+``func`` at SS (views r12):
 
 ======== ======================================================== ======== ========
 clock    reference register                                       early    late
 ======== ======================================================== ======== ========
-clk_core ``u_lane1.u_deagg.out_data[25]$_DFFE_PP_/CLK``           265.6 ps 278.2 ps
-clk_phy  ``u_lane1.u_rx_fifo.mem_q[7][5]$_DFFE_PP_/CLK``          103.5 ps 109.4 ps
-clk_fab  ``u_prefetch.u_fab.g_count[6].owed_q[0]$_SDFF_PP0_/CLK`` 98.5 ps  103.9 ps
-clk_ring ``u_ring.reg_bssid[65]$_SDFFE_PP0P_/CLK``                91.7 ps  96.5 ps
+clk_core ``u_lane0.u_align.requested_q[4]$_SDFFE_PP0P_/CLK``      265.3 ps 277.9 ps
+clk_phy  ``u_lane1.u_rx_fifo.mem_q[1][10]$_DFFE_PP_/CLK``         103.7 ps 109.5 ps
+clk_fab  ``u_prefetch.u_pay_fifo.mem_q[3][0]$_DFFE_PP_/CLK``      98.6 ps  104.0 ps
+clk_ring ``u_reset.u_ring_hold.count_q[3]$_SDFFE_PP0P_/CLK``      91.8 ps  96.6 ps
 ======== ======================================================== ======== ========
 
-With the SDC's derates, the mean arrivals at SS are 283.7 ps (clk_core),
-125.2 ps (clk_phy), 120.2 ps (clk_fab) and 110.3 ps (clk_ring), as s11
-measured them on r11 with its own extraction. The 93 clk_core registers on
-port paths lie within 15.8 ps of that mean at SS, against a limit of 50 ps
-(s11).
+With the SDC's derates, the mean arrivals at SS are 283.4 ps (clk_core),
+125.3 ps (clk_phy), 120.3 ps (clk_fab) and 110.4 ps (clk_ring), as s12
+measured them on r12 with its own extraction. The 93 clk_core registers on
+port paths lie within 15.4 ps of that mean at SS, against a limit of 50 ps
+(s12).
 
-For example, a ``hq_`` input has 778.177 ps max and 265.578 ps min against
-the clk_core pin, and a ``hq_`` output 221.823 ps max and -265.578 ps min. In
-``shift`` the clk_core reference is ``u_prefetch.u_req_fifo.mem_q[1][35]``
-(262.9 / 275.2 ps), because the gates are held open. Note that the folded
-numbers are SS arrivals, and that the fast corner has earlier clocks
-(clk_core mean 191.2 ps at FF in s11, see Open items).
+For example, a ``hq_`` input has 777.879 ps max and 265.343 ps min against
+the clk_core pin, and a ``hq_`` output 222.121 ps max and -265.343 ps min. In
+``shift`` the clk_core reference is ``u_prefetch.u_req_fifo.mem_q[1][3]``
+(263.1 / 275.4 ps), because the gates are held open. At TT and FF the mean
+moves to other registers, and the folded numbers follow (clk_core mean
+191.2 ps at FF in s12; reference ``u_lane1.u_align.read_q[2]`` at 181.7 /
+190.0 ps). Folded at SS alone and timed at FF, the outputs'
+hold read up to 9.5 ps negative (views r11, ``hq_sts_data[35]``) where
+signoff met it; with a file per corner the least output hold at FF is
++41.7 ps, flat and without derates (views r12).
 
 M7 corridors
 ------------
@@ -279,19 +295,20 @@ corridor   x (um)              width (um)
 ========== =================== =========
 
 The corridors cover 34.1% of the core width, against the specification's
-third. In r11 they hold no block shape on M7 and no wire or via of the 92,511
+third. In r12 they hold no block shape on M7 and no wire or via of the 92,512
 routed nets (``make check-floorplan`` on the routed database). The GDS has
-none of its 2,996 M7 shapes inside them, and the abstract leaves all
-12,156.2 um2 of corridor open on M7 (views r11). Outside them M7 carries
-4,594 um of signal and clock wire and 2,340 via landings of the supply stacks
-(Salekhard-TBR analyses, Trunk wire and M7 corridors, run r11). The LEF
+none of its 2,993 M7 shapes inside them, and the abstract leaves all
+12,156.2 um2 of corridor open on M7 (views r12). Outside them M7 carries
+4,593 um of signal and clock wire and 2,340 via landings of the supply stacks
+(``make trunk-wire`` on r12; Salekhard-TBR analyses, Trunk wire and M7
+corridors, has r11's table). The LEF
 obstructs the whole block on M1 to M6, M8 and M9.
 
 Supply
 ------
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps and
-the M8 mesh of its own grid (views r11):
+the M8 mesh of its own grid (views r12):
 
 ===== ===== ===== ===================== ======= ===================================
 net   layer count direction             width   positions (um)
@@ -323,7 +340,7 @@ M9    mesh, pins    1.6     16.2
 Widths and pitches are in um. The SRAM supply pins are on M4 and are taken
 up by the M5 straps over them.
 
-Static IR drop (signoff run s11 on r11, TT, the bench's workload activity,
+Static IR drop (signoff run s12 on r12, TT, the bench's workload activity,
 fed with ideal supplies from the 14 M9 pin shapes of each rail):
 
 ===== ======= ===== ============================================
@@ -334,8 +351,8 @@ VDD   13.8 mV 1.97% descriptor cache ``u_desc.g_aci[0]``,
 VSS   14.3 mV 2.05% the same cache, (207.382, 59.760)
 ===== ======= ===== ============================================
 
-The block drew 62.82 mW in that run, of which 43.81 mW was in the eight
-macros. The sign-off adds the specification's figures (3.0 mW per 256x128
+The block drew 62.81 mW in that run. In s11 on r11 it drew 62.82 mW, of
+which 43.81 mW was in the eight macros. The sign-off adds the specification's figures (3.0 mW per 256x128
 staging bank and 1.5 mW per 128x64 descriptor cache, 18.0 mW in all) to each
 macro's Liberty power, which is 4.30 mW per cache and 2.15 mW per bank (25.81
 mW in all). Our own analysis of r11, with the macros at the specification's
@@ -401,7 +418,7 @@ Scan
 ----
 
 There are eight chains, stitched by location after placement, one set per
-clock domain (views r11, tbr_top.scan):
+clock domain (views r12, tbr_top.scan):
 
 ===== ============ ============= ======== =======
 chain in           out           clock    flops
@@ -421,7 +438,7 @@ Every flop is on a chain and every chain holds the flops of one clock only,
 so no chain needs a lock-up latch. The SRAM macros are on no chain. The scan
 cell (SDFH) has only an inverted output, so every stage inverts the shifted
 data, and repair has put buffers and inverters between some stages. From end
-to end, chains 0, 2, 3 and 5 of r11 pass the data through uninverted and the
+to end, chains 0, 2, 3 and 5 of r12 pass the data through uninverted and the
 other four invert it (``make scan-shift``). The chain file lists the order of
 the flops but not the polarity, which the test tool must take from the
 netlist.
@@ -437,11 +454,11 @@ Shift mode (constraints/shift.sdc):
   function.
 * Every port keeps its functional clock, with 3,000 ps input and output delay
   against that clock's mean arrival, the same driver and load as ``func``, and
-  the same reference folding in tbr_top.shift.sdc.
+  the same reference folding in tbr_top.shift.CORNER.sdc.
 * Resets take 3,000 ps input delay and a 10 ns maximum delay, with no hold
   check.
 
-On r11's routed netlist, ``make scan-shift`` shifted 80 bits through each of
+On r12's routed netlist, ``make scan-shift`` shifted 80 bits through each of
 the eight chains, and ``make scan-capture`` loaded, captured and unloaded 16
 patterns with 0 wrong and 0 unknown bits on all 13,084 flops (Verification,
 Scan capture). Capture timing, the macros' read data and the primary outputs
@@ -458,8 +475,8 @@ against the flat netlist with SPEF, under the same constraints. The box may
 be at most 10 ps optimistic and 20 ps pessimistic at any port.
 ``make views-check-rejects`` shows the check failing on a truncated FF model,
 on an abstract with M7 closed over the corridors, and on limits that no model
-meets. The views of r11 were written and checked by ``make signoff`` in the
-clean checkout.
+meets. The views of r12 were written and checked by ``make signoff-post``
+in the scratch checkout of r12 (record r12_eco).
 
 ============================ ========================================================
 file                         contents
@@ -477,16 +494,17 @@ tbr_top_SS_min.lib, _TT, _FF early model per corner, for ``read_liberty -min``: 
                              output's clock-to-output moved down to its shortest path
 tbr_top_SS.spef, _TT, _FF    the extracted SPEF, the same file for each corner, since
                              the kit has one set of extraction rules
-tbr_top.func.sdc             functional constraints at the ports, reference arrivals
-                             folded in (SS), set_driving_cell left out
-tbr_top.shift.sdc            shift-mode constraints at the ports, folded the same way
+tbr_top.func.CORNER.sdc      functional constraints at the ports for SS, TT and FF,
+                             the corner's reference arrivals folded in,
+                             set_driving_cell left out
+tbr_top.shift.CORNER.sdc     shift-mode constraints at the ports, folded the same way
 tbr_top.scan                 chain ports, clock and length, then every flop's chain
                              and position
 ============================ ========================================================
 
-All 29 rows of the views check pass on r11. The DEF, LEF, GDS, netlists,
+All 29 rows of the views check pass on r12. The DEF, LEF, GDS, netlists,
 chains and shift SDC read back without a difference, and the black box
-matches the flat netlist at the ports as follows (views r11, 717 ports timed
+matches the flat netlist at the ports as follows (views r12, 717 ports timed
 at each corner):
 
 ====== ============================== ==============================
@@ -501,61 +519,38 @@ Every difference is at an output, and the inputs agree to within 0.01 ps.
 Among the functional ports the worst is ``hq_sts_data[56]``, 7.6 ps
 optimistic at setup at FF (from the check's port tables). The four reset
 inputs are listed but not judged, because their bound is a
-``set_max_delay -ignore_clock_latency``. There the box shows up to 270.9 ps
-more slack than the flat netlist (``rst_core_n`` at SS, 939.6 against
-668.7 ps), so the top should take reset slack from the flat netlist.
+``set_max_delay -ignore_clock_latency``. There the box shows up to 271.5 ps
+more slack than the flat netlist (``rst_core_n`` at SS, 940.4 against
+668.9 ps), so the top should take reset slack from the flat netlist.
 
 Open items
 ----------
 
-These items are open on the r11 layout, each with its figure and source.
+These items are open on the r12 layout, each with its figure and source.
+r11's slew pins, its V1.S.2 marker, its clock window overrun and the output
+hold of the SDC folded at SS are closed (record r12_eco).
 
-* Slew at FF (s11, modes ``func`` and ``shift``): 12 pins are over the
-  library's 320 ps limit, the worst at 334.7 ps (``_139656_/B``). All 12 are
-  loads of ``net10817``, on which the BUFx10 ``place10826`` drives 43 loads.
-  At SS and TT the worst of them reaches 306.9 and 314.5 ps, within the
-  limit. The ECO stage of r11 swapped the driver to its SLVT twin, which took
-  1.7 ps off, and no faster twin is left. Splitting the net with a second
-  buffer is the next step, and the ECO stage's buffer mend has not been run to
-  completion.
-* DRC (s11): the deck found one marker of rule V1.S.2 (corner-to-corner
-  spacing of two V1 vias with M2 end-caps) at (174.31, 144.35), within the
-  footprint of ``g_fill.u_icg``. Stock blocks have no marker of this rule, so
-  it is judged. The windows that the deck did not draw may hold more (Not
-  run, below).
-* Trunk layers (r11): M6 and M7 carry 14.1% of the trunk's wire rather than
+* Trunk layers (r12): M6 and M7 carry 14.0% of the trunk's wire rather than
   all of it as planned, and the trunk itself runs on M5. The global router
   offers no layer range for a single net, and holding every non-leaf clock
-  net to M6 and M7 overflowed the corridors in run r07a. Whether the trunk's
-  layers add to the late g_lane0 sinks (next item) was not examined.
-* Clock window (r11, ``make check-clock``): 127 sinks of g_lane0 arrive after
-  the 350 ps ceiling of the planned window, the latest
-  (``u_lane0.u_build.tid_mask_q[0]``) at 356.2 ps at SS (clk_core trunk,
-  above). After the tree, the stage expected the routed tree at 282.0 to
-  316.9 ps, so the latest sink came 39.3 ps later than expected. The skew
-  stays within the check's 80 ps, and the clock checks of s11 (tree, port
-  skew and clock slew) pass. The cause has not been traced.
-* Output hold at FF under the folded SDC (views r11): in the flat netlist at
-  FF without derates, 15 outputs have negative hold slack, the worst -9.5 ps
-  on ``hq_sts_data[35]``, among them ``hq_upd_ready`` (-6.1 ps) and
-  ``scan_out[1]`` (-6.8 ps). The SDC holds the SS arrivals, and the clock
-  arrives earlier at FF. Sign-off, which keeps the reference pins, finds
-  output hold at FF met (worst +39.2 ps on ``phy2_txvec_data[23]``, s11). The
-  top should time FF hold against the block's own constraints with reference
-  pins until this is settled.
-* Model accuracy (views r11): the Liberty models are at most 9.7 ps
+  net to M6 and M7 overflowed the corridors in run r07a. The tree's padding
+  counts on a gain of the routed trunk over its estimate; on r11 one branch
+  did not get it, at a level-1 net on M4 and M5, and the ECO stage's clock
+  window mend closed the gap there.
+* Model accuracy (views r12): the Liberty models are at most 9.7 ps
   optimistic (``scan_out[2]``, setup at FF), close to the 10 ps limit, and
   7.6 ps on ``hq_sts_data[56]``. The top's margins at the block's outputs
   should allow for this.
-* Size (s11): 84,175 synthesised standard cells (13,084 flops) and 91,596
+* Size (s12): 84,175 synthesised standard cells (13,084 flops) and 91,597
   placed standard cells, against the specification's estimate of about
-  50,000. They fit the frozen outline with 12,630 um2 of cell area, and the
-  size check of s11 passes.
-* Mutants (s11): 26 of 30 are caught in the all draw and 16 of 20 in the
+  50,000. They fit the frozen outline with 12,631 um2 of cell area, and the
+  size check of s12 passes.
+* Mutants (s12): 26 of 30 are caught in the all draw and 16 of 20 in the
   control draw, both above the limits. The four survivors of the all draw
   change no output that the interface shows (Verification, Mutants that no
   run can catch).
 * Not run: scan capture timing, power and IR at any corner but TT, and DRC
-  outside the 77 of 384 windows that the deck of s11 drew. LVS on this kit
+  outside the 77 of 384 windows that the deck of s12 drew. LVS on this kit
   traces the metal and vias of the GDS to the cells' pins and extracts no
-  device (s11).
+  device (s12). A clean ``make signoff`` at the release commit (r12 reuses
+  r11's databases through detailed route).

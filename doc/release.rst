@@ -1,64 +1,79 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``tbr_top`` is the layout of run r11 (record
-runs/r11_release.rst). It is **not signed off**: the whole signoff run on it
-ends SIGNOFF FAIL on 12 slew pins of one net and one V1 spacing marker, and
-on the record of its routed wire, and the project's clock-window check misses
-on 127 sinks of one region.
+Release 1.0 of ``tbr_top`` is the layout of run r12 (record runs/r12_eco.rst):
+the databases of run r11 through detailed route and fill, then the ECO stage
+with its routing mend, fill and GDS. Until r12 the release was r11's layout,
+which signoff run s11 failed on 12 slew pins of one net and one V1 spacing
+marker, and whose clock window missed on 127 sinks (record
+runs/r11_release.rst).
 
 Build
 -----
 
-``make signoff NUM_CORES=12`` ran in a clean clone of commit fefa6c2, with
-build/ a link to an empty folder, from 12:55:38 to 17:45:55 UTC (4 h 50 min):
-synthesis, floorplan, placement, the tree, global and detailed route, the ECO
-stage, fill and GDS (4 h 7 min), then side by side the whole signoff run and
-the hand-off views followed by the project's own checks. Every stage ran at
-12 threads. Make ended with an error, because the clock-window check failed
-(below).
+r11: ``make signoff NUM_CORES=12`` ran in a clean clone of commit fefa6c2,
+with build/ a link to an empty folder, from 12:55:38 UTC. Synthesis,
+floorplan, placement, the tree, global and detailed route and fill ended at
+16:48 UTC (3 h 53 min), every stage at 12 threads.
 
-The release commit is the commit that carries this file. It differs from
-fefa6c2 in documents and records, in the CI targets (the flow and the
-simulations run side by side), and in two sign-off files: runs/signoff.csv,
-whose routed wire, cell area and power were renewed from r11 by ``signoff run
---record --only routing,placement,power`` on the same build, and
-signoff/pending, which lists the slew and DRC misses below. No file that the
-flow reads changed, so ``make signoff`` at the release commit builds the same
-layout; it was not run again there.
+r12: on a copy of that build folder, in a scratch clone at the commits
+below, at 12 threads:
 
-Verdict of ``make signoff`` (signoff run s11)
----------------------------------------------
+============ ====================================================== ==============
+step         what ran                                               UTC
+============ ====================================================== ==============
+ECO, report  ``make eco`` at the code of a0285bb: extraction, the   19:46 - 19:53
+             timing and the misses, SPEF written
+ECO, mend    the same ``openroad ... flow/eco.tcl`` command with    20:05 - 22:07
+             ``ECO_MEND=2`` (flow/eco.tcl as at a0285bb less two
+             comment edits)
+GDS          ``make gds`` at 510b651                                22:07 - 22:16
+signoff      ``make -j2 --keep-going signoff-run signoff-post``     22:16 - 23:03
+             at 510b651: the whole signoff run s12, then the
+             views and the own checks
+release run  ``signoff run signoff/tbr.toml --release -j 10`` at    22:56 - 23:24
+             ad93181 (signoff/pending emptied)
+============ ====================================================== ==============
+
+No file that synthesis, placement, the tree, global route or detailed route
+reads changed between fefa6c2 and the release commit, so a clean ``make
+signoff`` at the release commit runs those stages on r11's inputs at the same
+thread count. That clean run was not repeated: with the routing mend it now
+takes about 7 hours. The release commit is the commit that carries this
+file; it differs from ad93181 only in documents and records.
+
+Verdict of the whole signoff run s12 (at 510b651)
+--------------------------------------------------
 
 .. code-block:: text
 
-    SIGNOFF FAIL tbr (not signed off): 25 passed; failed: drc, electrical, record;
+    SIGNOFF FAIL tbr (not signed off): 26 passed; failed: drc, electrical;
       not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    FAIL  electrical  11 of 13 items passed
-          fail slew/func/FF:  12 pins over; worst _139656_/B 0.3347 ns (at most 0.32)
-          fail slew/shift/FF: the same 12 pins
+    FAIL  electrical  13 of 15 items passed
+          fail pending/slew/func/FF: nothing fails under the pending row tbr:electrical:slew/func/FF: remove the row
+          fail pending/slew/shift/FF: nothing fails under the pending row tbr:electrical:slew/shift/FF: remove the row
     FAIL  drc         3 of 4 items passed
-          fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1
-               instances, both with a 5 nm M2 end-cap: 23nm' at (174.31, 144.35)
-    FAIL  record      16 of 17 items passed
-          fail wire_length_um: 6.6998e+05, recorded as 6.1405e+05 (within 1.23e+04)
+          fail pending/rule/V1.S.2: nothing fails under the pending row tbr:drc:rule/V1.S.2: remove the row
     PASS  slack       36 of 36 items passed
-    figures: synth_cells=84175 cell_area_um2=12630 wire_length_um=6.6998e+05
-             power_mw=62.817 setup_slack_ns=0.018342 hold_slack_ns=0.006698
+    PASS  record      17 of 17 items passed
+    figures: synth_cells=84175 cell_area_um2=12631 wire_length_um=6.7004e+05
+             power_mw=62.814 setup_slack_ns=0.018519 hold_slack_ns=0.009069
 
-Lock is not applicable in the clone, which had no reference outside the
+The two checks failed only on the pending rows of r11's misses, since
+nothing under them failed any more; the rows were removed at ad93181. Lock
+is not applicable in the clone, which had no reference outside the
 repository to compare the locked limits with; ``signoff lock`` in the working
-copy passes. The project's own checks on the routed database, from the same
-``make signoff``:
+copy passes.
+
+The project's own checks on the routed database, from the same run:
 
 .. code-block:: text
 
-    FAIL region g_lane0      2313 sinks, earliest 295.7 ps, latest 356.2 ps (rule 270 to 350 ps)
-    FAIL window             127 of 10099 sinks outside the window (rule 270 to 350 ps)
-    FAIL insertion          356.2 ps at u_lane0.u_build.tid_mask_q[0]$_SDFFCE_PN0P_/CLK (rule at most 350 ps)
-    PASS skew               76.7 ps, from 279.6 ps at u_lane1.power_min_q[3]$_DFFE_PP_/CLK (rule at most 80 ps)
+    PASS window             0 of 10099 sinks outside the window (rule 270 to 350 ps)
+    PASS insertion          329.9 ps at u_lane0.u_align.buffer_q[4][13]$_DFFE_PP_/CLK (rule at most 350 ps)
+    PASS skew               50.1 ps, from 279.8 ps at u_lane1.power_min_q[3]$_DFFE_PP_/CLK (rule at most 80 ps)
     PASS gated share        9779 of 10091 clk_core flops (96.91%) behind a regional gate
-    PASS SLVT share         1372 of 91596 standard cells (1.50%) on SLVT
+    PASS SLVT share         1373 of 91597 standard cells (1.50%) on SLVT
     gate enables            32 of 32 pass, least 178.8 ps (g_config hold FF)
     floorplan               every rule passes, M7 corridors free of routed shapes
     PASS four_state in 1 s
@@ -69,46 +84,48 @@ copy passes. The project's own checks on the routed database, from the same
 Release bars
 ------------
 
-``signoff run signoff/tbr.toml --release -j 8`` ran once on the same build
-from a clean clone of commit 64d7fad (the renewed record and the pending
-list), from 17:35 to 18:17 UTC:
+``signoff run signoff/tbr.toml --release -j 10 --out build/signoff-release``
+ran once on r12's build in the scratch clone at commit ad93181 (signoff/pending
+emptied), from 22:54 to 23:24 UTC:
 
 .. code-block:: text
 
-    SIGNOFF FAIL tbr (not signed off): 26 passed; failed: drc, electrical;
-      not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    FAIL  electrical  11 of 13 items passed
-          fail slew/func/FF:  12 pins over; worst _139656_/B 0.3347 ns (at most 0.32) [open]
-          fail slew/shift/FF: the same 12 pins [open]
-    FAIL  drc         3 of 4 items passed
-          fail rule/V1.S.2: 1 at (174.31, 144.35) in tbr_top [open]
+    SIGNOFF PASS tbr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  electrical  13 of 13 items passed
+    PASS  slack       36 of 36 items passed
+    PASS  clocks      28 of 28 items passed
+    PASS  drc         3 of 3 items passed (the deck ran on 77 of the die's 384 windows)
+    PASS  rtl         7 of 7 items passed
+    PASS  mutants     2 of 2 items passed
+    PASS  record      17 of 17 items passed
+    figures: synth_cells=84175 cell_area_um2=12631 wire_length_um=6.7004e+05 power_mw=62.814
+             setup_slack_ns=0.018519 hold_slack_ns=0.009069
 
-Record passes there against the renewed figures. The two failures are the
-open items of signoff/pending, which the release bars do not allow.
+Every check that has something to judge passes, in modes ``func`` and
+``shift``, with no pending row. Lock is not applicable in the clone, which
+had no reference outside the repository; ``signoff lock`` in the working copy
+passes.
 
 Figures
 -------
 
-The README's targets table holds r11's figures, each with its source. In
-short: clk_core setup +18.3 ps at SS extracted; hold met at SS (+8.7 ps) and
-FF (+6.7 ps); 12 pins over the slew limit on one net; one DRC marker; LVS 7
-of 7; static IR within 3% at 62.8 mW; 84,175 synthesised standard cells
-(13,084 flops), 12,630 um2 of cell area in the frozen outline of 36,282.9
-um2; coverage 97.6% of lines and 95.3% of branches; mutants 26 of 30 and 16
-of 20; the RTL comparison passes.
+The README's targets table holds r12's figures, each with its source. In
+short: clk_core setup +18.5 ps at SS extracted; hold met at SS (+9.1 ps) and
+FF (+9.3 ps); no pin over the slew limit (worst 291.0 ps at SS); no judged DRC
+marker in the 77 windows the deck drew; LVS 7 of 7; static IR within 3% at
+62.8 mW; clk_core sinks within 279.8 to 329.9 ps, skew 50.1 ps; 84,175
+synthesised standard cells (13,084 flops), 12,631 um2 of cell area in the
+frozen outline of 36,282.9 um2; coverage 97.6% of lines and 95.3% of
+branches; mutants 26 of 30 and 16 of 20; the RTL comparison passes.
 
 Open items
 ----------
 
-* Slew at FF, 12 pins of net10817, worst 334.7 ps against 320 ps
-  (signoff/pending, ``tbr:electrical:slew/func/FF`` and
-  ``tbr:electrical:slew/shift/FF``).
-* DRC, one V1.S.2 marker at (174.31, 144.35) um (signoff/pending,
-  ``tbr:drc:rule/V1.S.2``).
-* Clock window: 127 of 10,099 sinks over 350 ps, insertion 356.2 ps, all on
-  branch ``clk_lane0_part1`` and its neighbours in g_lane0.
-* The trunk carries 14.1% of its wire on M6 and M7, not the whole of it as
+* The clean ``make signoff`` at the release commit (above).
+* The trunk carries 14.0% of its wire on M6 and M7, not the whole of it as
   planned (doc/analyses.rst).
-* The ECO stage's buffer mend has not been run to completion.
 * 84,175 cells against the requirements' estimate of about 50,000.
 * Four mutants of the all draw survive (doc/verification.rst).
+* Not run on r12: ``make lockstep``, and the congestion and power analyses.
+* ``make worst-paths`` times the worst hold endpoint at +4.2 ps at FF where
+  signoff times it at +9.3 ps; the difference was not examined.

@@ -23,6 +23,7 @@ r08   (none)     clock tree     --           --           --      --         -- 
 r09   f557ae9+   GDS            +14.7 ps     0            +2.8 ps 0          0     12,668       --
 r10   efd5b60    GDS            +7.7 ps      0            -1.1 ps 0          0     12,616       84,338
 r11   fefa6c2    GDS            +18.3 ps     0            +6.7 ps 0          0     12,630       84,175
+r12   510b651    GDS (ECO)      +18.5 ps     0            +9.1 ps 0          0     12,631       84,175
 ===== ========== ============== ============ ============ ======= ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -81,4 +82,10 @@ r11   fefa6c2    GDS            +18.3 ps     0            +6.7 ps 0          0  
   database (record r11_release). WNS and hold are signoff's. The router
   ended with no marker, and signoff's DRC found one V1.S.2 marker; s11 also
   failed on 12 slew pins of one net and on the record, and the clock window
-  missed on 127 sinks. Release 1.0.
+  missed on 127 sinks. It was the release until r12.
+* r12: r11's databases through detailed route and fill, then the ECO stage
+  with its routing mend (clock window, slew split, the V1.S.2 marker), fill,
+  GDS, signoff run s12, the views and the own checks with the flow of commit
+  510b651 (record r12_eco). s12 passed every check and failed only on the
+  three pending rows, which had nothing left to excuse; every own check
+  passes (clock window 279.8 to 329.9 ps). Release 1.0.

@@ -9,53 +9,56 @@ and four staging banks, reports every MPDU to the host queue manager, and is
 configured over a register ring. The block is `tbr_top`, flat, in ASAP7 at
 1.0 GHz, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Routed tbr_top, run r11: staging banks in the middle, descriptor caches east, M6 straps and wires over the banks, M7 corridors free](doc/layout_routed.png)
+![Routed tbr_top, run r12: staging banks in the middle, descriptor caches east, M6 straps and wires over the banks, M7 corridors free](doc/layout_routed.png)
 
-The picture is the flow's own routed image from its final report on run r11,
+The picture is the flow's own routed image from its final report on run r12,
 scaled by `make picture-routed`. The placed picture of run r05
 (doc/layout_placed.png) is made by `make picture` (scripts/layout_picture.py).
 
 ## Targets and results
 
-Figures come from run r11: `make signoff NUM_CORES=12` in a clean clone of
-commit fefa6c2 with an empty build folder (start 12:55, end 17:46 UTC,
-4 h 50 min: synthesis to GDS, then side by side the whole signoff run `s11`
-in modes `func` and `shift` and the hand-off views with the project's own
-checks on the routed database and its extracted SPEF; record
-runs/r11_release.rst). Release 1.0 (doc/release.rst) is that layout. RTL
-freeze is declared at commit fefa6c2, with the outline set in flow/config.mk
-at commit 8f11b62: die 232.092 x 156.330 um (36,282.9 um2), core 227.772 x
-152.010 um (34,623.6 um2). The design is **not signed off**: s11 ends
-SIGNOFF FAIL with 25 checks passed and three failed, `electrical` (12 pins
-of one net over the slew limit), `drc` (one V1 spacing marker) and `record`
-(routed wire 9.1% above the recorded figure, renewed from r11 since), and the
-project's clock-window check misses on 127 sinks of one region. The design is
-one level, so flat timing across a hierarchy does not apply.
+Figures come from run r12 (record runs/r12_eco.rst): the databases of run
+r11 through detailed route and fill (`make signoff NUM_CORES=12` in a clean
+clone of commit fefa6c2, 12:55 to 16:48 UTC; record runs/r11_release.rst),
+then the ECO stage with its routing mend, fill, GDS, the whole signoff run
+`s12` in modes `func` and `shift`, the hand-off views and the project's own
+checks with the flow of commit 510b651, at 12 threads (19:46 to 23:03 UTC).
+No file that synthesis, placement, the tree or routing reads changed between
+the two commits. Release 1.0 (doc/release.rst) is that layout. RTL freeze is
+declared at commit fefa6c2, with the outline set in flow/config.mk at commit
+8f11b62: die 232.092 x 156.330 um (36,282.9 um2), core 227.772 x 152.010 um
+(34,623.6 um2). s12 passed every check and failed only on the three pending
+rows of r11's misses, which found nothing left to excuse; with them removed
+(commit ad93181) `signoff run --release` on that build ends **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults have nothing to judge). Every own
+check passes on the routed database, the clock window included. A clean
+`make signoff` at the new commits has not been run (about 7 hours with the
+routing mend). The design is one level, so flat timing across a hierarchy
+does not apply.
 
 | target | required | measured | source |
 |---|---|---|---|
-| clk_core setup at SS | 1.0 GHz, slack >= 0 | met in both modes, extracted (+18.3 ps) | s11 |
-| clk_fab / clk_phy / clk_ring setup at SS | 800 / 320 / 100 MHz | met | s11 |
-| hold at FF and SS | slack >= 0 | met in both modes (+6.7 ps at FF, +8.7 ps at SS) | s11 |
-| slew | Liberty and SDC limits | **missed** on 12 pins, all loads of net10817 (a BUFx10 on 43 loads), worst 334.7 ps against 320 ps at FF | s11 |
-| word rate to the PHY | 1 word per clk_phy cycle | 1.0 | bench, s11 |
-| TXVECTOR after end of trigger | at most 2,000 core cycles | 131 | bench, s11 |
-| first word after grant | at most 8 core cycles | assertion in the lane, never fired | bench, s11 |
-| placed cells | about 50,000 | 84,175 synthesised standard cells (13,084 flops); 12,630 um2 of cell area | r11, s11 |
+| clk_core setup at SS | 1.0 GHz, slack >= 0 | met in both modes, extracted (+18.5 ps) | s12 |
+| clk_fab / clk_phy / clk_ring setup at SS | 800 / 320 / 100 MHz | met | s12 |
+| hold at FF and SS | slack >= 0 | met in both modes (+9.3 ps at FF, +9.1 ps at SS) | s12 |
+| slew | Liberty and SDC limits | met in both modes at every corner (worst 291.0 ps at SS, 270.6 ps at FF, against 320 ps); r11's net10817 split by the ECO stage | s12 |
+| word rate to the PHY | 1 word per clk_phy cycle | 1.0 | bench, s12 |
+| TXVECTOR after end of trigger | at most 2,000 core cycles | 131 | bench, s12 |
+| first word after grant | at most 8 core cycles | assertion in the lane, never fired | bench, s12 |
+| placed cells | about 50,000 | 84,175 synthesised standard cells (13,084 flops); 12,631 um2 of cell area | r11, s12 |
 | core outline | 3:2 at 53% | 227.772 x 152.010 um, 52.82%, frozen | r11 |
-| M7 corridors | at least a third of the width, no block metal | 34.1%, no block shape and no routed shape on M7 in them | r11 |
-| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | **missed**: 356.2 ps, skew 76.7 ps, 127 of 10,099 sinks over 350 ps, all in g_lane0 (routed, own check with SPEF) | r11 |
-| clk_core flops behind regional gates | at least 85% | 96.9% (9,779 of 10,091) | r11 |
-| gate enable setup and hold, SS and FF | met, no exceptions | 32 of 32 met (7 gates and 1 clone), least 178.8 ps (`g_config` hold at FF, routed, SPEF) | r11 |
-| SLVT share | at most 25% | 1.50% (1,372 of 91,596) | r11 |
-| clock slew at TT | 60 ps | met (55.6 ps) | s11 |
+| M7 corridors | at least a third of the width, no block metal | 34.1%, no block shape and no routed shape on M7 in them | r12 |
+| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | met: 329.9 ps, skew 50.1 ps, all 10,099 sinks between 279.8 and 329.9 ps (routed, own check with SPEF) | r12 |
+| clk_core flops behind regional gates | at least 85% | 96.9% (9,779 of 10,091) | r12 |
+| gate enable setup and hold, SS and FF | met, no exceptions | 32 of 32 met (7 gates and 1 clone), least 178.8 ps (`g_config` hold at FF, routed, SPEF) | r12 |
+| SLVT share | at most 25% | 1.50% (1,373 of 91,597) | r12 |
+| clock slew at TT | 60 ps | met (55.6 ps) | s12 |
 | global route overflow | none | none | r11 |
-| detailed route | no marker | 0 after seven passes (2 h 21 min at 12 threads); signoff's DRC finds one V1.S.2 marker the router does not model | r11, s11 |
-| static IR drop | within 3% per rail | pass at 62.8 mW (workload, TT), worst 2.05% | s11 |
-| DRC and LVS of the GDS | clean | DRC **1 marker** (V1.S.2), LVS 7 of 7 (metal traced to the cells' pins, no device extraction on this kit) | s11 |
-| RTL against netlist | every output and register | `rtl` passes (7 of 7; 86 of 40,854 points rest on random cycles) | s11 |
-| coverage | 90% lines and branches | 97.6% and 95.3% | s11 |
-| mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 80.0% (16 of 20) | s11 |
+| detailed route | no marker | 0 after seven passes (r11, 2 h 21 min at 12 threads), and 0 after the ECO stage's route of 8 nets (1 h 33 min) | r11, r12 |
+| static IR drop | within 3% per rail | pass at 62.8 mW (workload, TT), worst 2.05% | s12 |
+| DRC and LVS of the GDS | clean | DRC: no judged marker in the 77 windows the deck drew (r11's V1.S.2 marker routed away by the ECO stage), LVS 7 of 7 (metal traced to the cells' pins, no device extraction on this kit) | s12 |
+| RTL against netlist | every output and register | `rtl` passes (7 of 7; 86 of 40,854 points rest on random cycles) | s12 |
+| coverage | 90% lines and branches | 97.6% and 95.3% | s12 |
+| mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 80.0% (16 of 20) | s12 |
 
 ## What is closed and what is open
 
@@ -66,64 +69,63 @@ on every output, the whole RTL at full size, constraints for `func` and
 `shift`, coverage and mutants in CI, the flow from synthesis to GDS with its
 floorplan, grid, pins, macros on the M4 track grid, scan swap and stitch, the
 planned clk_core trunk with its seven regional gates (and clones of a gate
-beside a far part), detailed route, the four-state reset simulation, scan
-shift and scan capture through all eight chains of the routed netlist, the
-16-bit index wrap and the held-TXVECTOR reset run (both in CI), the hand-off
-views with their read-back (all 29 rows of `make views-check` pass on r11),
-and the analyses of the trunk, the crossbar's congestion and the power per
-domain (doc/analyses.rst).
-In s11 these checks pass: design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, power, ir, corners, parasitics, slack, clocks, sdc, constrained, exceptions and goals; lock, frozen, antenna, rebuilt, levels and faults have nothing to judge (in the clean clone lock had no reference outside the repository to compare the locked limits with; `signoff lock` in the working copy passes).
+beside a far part), detailed route, the ECO stage with its routing mend, the
+clock window, the four-state reset simulation, scan shift and scan capture
+through all eight chains of the routed netlist, the 16-bit index wrap and the
+held-TXVECTOR reset run (both in CI), the hand-off views with their
+read-back (all 29 rows of `make views-check` pass on r12, with the port SDC
+now folded per corner), and the analyses of the trunk, the crossbar's
+congestion and the power per domain (doc/analyses.rst).
+In s12 these checks pass: design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, power, ir, corners, parasitics, slack, clocks, sdc, constrained, exceptions, goals and record, and electrical and drc apart from the three pending rows, which found nothing left to excuse and were removed; lock, frozen, antenna, rebuilt, levels and faults have nothing to judge (in the clone lock had no reference outside the repository to compare the locked limits with; `signoff lock` in the working copy passes).
 
-Fixed since s10/r10, each at its cause (record r11_release): hold at SS
-(-1.1 ps on a gateless scan path to +8.7 ps: the ECO stage also takes the
-launching flop's slower twin; the whole r11 needed none), and the four-state
-simulation of the clean run (failed to build on a variable-index part select,
-now passes on the release RTL). CI failed on two counts, both now fixed: the
-floorplan check took the data register `cand_meta_q` for a synchroniser
-stage when CI's placement ended a chain on it, and `flow-ci` broke where
-`FLOW_HOME` was unset.
+Fixed since s11/r11, each at its cause (record r12_eco):
 
-Open (each in signoff/pending with its figure, or below):
+* Clock window: 127 sinks over 350 ps (worst 356.2 ps) to none (279.8 to
+  329.9 ps, skew 76.7 to 50.1 ps). The late sinks all hung below the level-1
+  net `clknet_1_0__leaf_clk_lane0_part1`, 131 um on M4 and M5 to twelve leaf
+  buffers, one 40 um from the rest, which took 69.4 ps where the tree's
+  estimate gave 46.3 ps. The ECO stage now gives the buffers on a late path
+  below its gate the next drive strength and routes their nets again.
+* Slew: 12 pins over 320 ps at FF (worst 334.7 ps) to none (worst 270.6 ps
+  at FF). `repair_design` on the routed database had no estimated parasitics
+  and changed nothing; the ECO stage now splits a buffered net whose driver
+  has no faster twin, and net10817's far 22 loads took a twin BUFx10.
+* DRC: one V1.S.2 marker to none. The router's V1 cut on `g_fill.u_icg/CLK`
+  stood 18 nm from a V1 cut inside the ICGx8DC cell, which the router does
+  not model; the ECO stage routes `clk_tap_fill` again around a V1 keep-out
+  over the marker listed in flow/eco_markers.txt.
+* Hand-off SDC: outputs' hold at FF under the SDC folded at SS read down to
+  -9.5 ps; folded per corner, the least is +41.7 ps (views r12).
 
-* Slew (pending `tbr:electrical:slew/*/FF`): 12 pins over 320 ps, worst
-  334.7 ps, all loads of net10817, a BUFx10 (`place10826`) driving 43 loads.
-  Threshold swaps of the driver and of its input driver gained 1.7 ps; the
-  net needs a split by a buffer, which needs the ECO stage's routing mend.
-* DRC (pending `tbr:drc:rule/V1.S.2`): one V1 corner-to-corner marker at
-  (174.31, 144.35) um, inside the footprint of the clock gate `g_fill.u_icg`,
-  that the detailed router's rules do not model; r10 had none.
-* Output hold at FF under the folded port SDC of the hand-off (views r11):
-  15 outputs negative, worst -9.5 ps on `hq_sts_data[35]`; signoff, which
-  keeps the reference pins, meets hold at FF (doc/integration.rst).
-* Clock window (own check): branch `clk_lane0_part1` came out at its
-  estimate (356.1 ps) instead of the expected routed 316.9 ps, so the trunk
-  gain that the padding counts on did not appear there; 127 sinks lie over
-  350 ps (worst 356.2 ps). r10, with the same padding rule, had none outside.
-  The trunk's layers are the cause to chase (next item).
-* The trunk routes mostly on M4 and M5: M6 and M7 carry 14.1% of its wire
-  in r11 (26.1% in r10), and the branches to the gates run on M4 and M5
-  (doc/analyses.rst). Holding the trunk alone to M6 and M7 needs a per-net
-  layer range, which the global router does not offer (`set_routing_layers
-  -clock` holds every non-leaf clock net, and overflowed the corridors in
-  r07a).
-* The ECO stage's buffer mend (`ECO_MEND=2`) still runs a whole-block first
-  detailed-route pass and has not finished; the slew and DRC items above
-  wait on it.
-* Record: s11 failed `record` on the routed wire (669,982 um against the
-  recorded 614,051 um). `signoff run --record --only routing,placement,power`
-  on r11's build renewed runs/signoff.csv (commit 64d7fad); `make signoff`
-  was not run again after that commit. `signoff run --release` on the same
-  build at that commit ends SIGNOFF FAIL with 26 passed, failed only on the
-  two open rows above, drc and electrical (doc/release.rst).
+Open:
+
+* The release's `make signoff` from a clean checkout: r12 reuses r11's
+  databases through detailed route, built by a clean `make signoff` at
+  fefa6c2; no file those stages read has changed since, but the clean run at
+  the release commit has not been repeated (about 7 hours now).
+* The trunk routes mostly on M4 and M5: M6 and M7 carry 14.0% of its wire in
+  r12 (doc/analyses.rst). Holding the trunk alone to M6 and M7 needs a
+  per-net layer range, which the global router does not offer
+  (`set_routing_layers -clock` holds every non-leaf clock net, and
+  overflowed the corridors in r07a). The tree's padding still counts on a
+  trunk gain that comes from those layers; where it does not come, the ECO
+  stage's clock window mend now closes the gap.
+* The ECO stage's detailed route passes over every tile even for a few nets
+  (1 h 33 min at 12 threads on r12), and it changed 152 nets besides the
+  eight it was given, among them five gate nets of the trunk.
 * Size: 84,175 synthesised standard cells against the requirements' estimate
   of about 50,000, with `PHY_FIFO_DEPTH` at its lower bound; the plan's table
   of cells per unit (doc/plan.rst, Synthesised size per unit) shows the lanes
   at 1.7 times their estimate. The locked `cells = 100000` is the planned
   count, which the size check allows up to 1.5 times; it passes with 75,790
-  cells, buffers and ties aside (s11).
+  cells, buffers and ties aside (s12).
 * The mutants that survive (four of the all draw) change no output that the
   interface shows; they are listed in doc/verification.rst.
-* `make lockstep` was run on r10's netlists, not on r11's.
+* Not run on r12: `make lockstep` (run on r10's netlists), and the
+  congestion and power analyses (r11's; global route is the same, and
+  signoff's power differs by 0.01 mW). `make worst-paths` on r12 times the
+  worst hold endpoint 5.1 ps tighter than signoff (+4.2 against +9.3 ps at
+  FF, record r12_eco); the difference was not examined.
 
 ## Using it
 
@@ -139,8 +141,8 @@ models.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | bench, coverage and mutants |
 | `make place` | synthesis, floorplan, grid and global placement into build/flow |
-| `make cts grt route eco gds` | clock tree, global route, detailed route, the ECO stage (`ECO_MEND=1`, the default, mends setup and slew by threshold swaps; see flow/eco.tcl), fill and GDS in build/flow_cts, each from the database the one before saved |
-| `make views` | GDS, DEF, LEF abstract, Liberty per corner, netlists, SPEF, port SDC per mode and scan chains into build/handoff |
+| `make cts grt route eco gds` | clock tree, global route, detailed route, the ECO stage (`ECO_MEND=2`, the default: a report pass that extracts, then threshold swaps, the clock window mend, slew splits, the signoff markers listed in flow/eco_markers.txt and a route of the touched nets; `ECO_MEND=1` swaps only; see flow/eco.tcl), fill and GDS in build/flow_cts, each from the database the one before saved |
+| `make views` | GDS, DEF, LEF abstract, Liberty per corner, netlists, SPEF, port SDC per mode and corner, and scan chains into build/handoff |
 | `make views-check` | each view read back by OpenROAD or OpenSTA, and the block timed as a black box against the flat run |
 | `make check-floorplan` | floorplan, pin, corridor and scan-chain rules; with `ROUTED_ODB=` also the routed corridors |
 | `make check-clock check-shares` | insertion and skew per region, gate-enable slack, gated and SLVT shares |
