@@ -126,6 +126,7 @@ Open items
   planned (doc/analyses.rst).
 * 84,175 cells against the requirements' estimate of about 50,000.
 * Four mutants of the all draw survive (doc/verification.rst).
-* Not run on r12: ``make lockstep``, and the congestion and power analyses.
+* Not run on r12: the synthesised half of ``make lockstep`` (the routed
+  half passed), and the congestion and power analyses.
 * ``make worst-paths`` times the worst hold endpoint at +4.2 ps at FF where
   signoff times it at +9.3 ps; the difference was not examined.

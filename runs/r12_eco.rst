@@ -218,6 +218,15 @@ The setup figures agree with s12's. The worst hold endpoint is s12's too
 times it 5.1 ps tighter than signoff's +9.3 ps at FF; the difference was not
 examined.
 
+Lockstep
+--------
+
+The routed half of ``make lockstep`` (``LOCKSTEP_JOBS=8 LOCKSTEP_SEEDS=1
+tb/lockstep/lockstep.sh`` on r12's 6_final.v, 23:25 to 23:40 UTC): every one
+of the twelve bench cases passed, with all 46 outputs of the RTL and the
+routed netlist equal on every clock edge (``PASS lockstep: RTL and netlist
+outputs equal in every run``).
+
 Release run
 -----------
 
@@ -255,5 +264,6 @@ Not run
   two comment edits, from a script that runs the same command as ``make
   eco``, because the first ``make eco`` was stopped to add the slew split;
   its report pass ran under ``make eco``.
-* ``make lockstep`` on r12, and the congestion and power analyses (global
-  route is r11's; signoff's power, 62.81 mW, is within 0.01 mW of s11's).
+* The synthesised half of ``make lockstep``, and the congestion and power
+  analyses (global route is r11's; signoff's power, 62.81 mW, is within
+  0.01 mW of s11's).

@@ -121,8 +121,11 @@ Open:
   cells, buffers and ties aside (s12).
 * The mutants that survive (four of the all draw) change no output that the
   interface shows; they are listed in doc/verification.rst.
-* Not run on r12: `make lockstep` (run on r10's netlists), and the
-  congestion and power analyses (r11's; global route is the same, and
+* Lockstep: the routed half of `make lockstep` (tb/lockstep/lockstep.sh on
+  r12's 6_final.v, one seed, 8 jobs) passed every bench case with all 46
+  outputs equal on every edge (record r12_eco); the synthesised half last
+  ran on r10's netlist.
+* Not run on r12: the congestion and power analyses (r11's; global route is the same, and
   signoff's power differs by 0.01 mW). `make worst-paths` on r12 times the
   worst hold endpoint 5.1 ps tighter than signoff (+4.2 against +9.3 ps at
   FF, record r12_eco); the difference was not examined.
