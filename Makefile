@@ -347,6 +347,7 @@ check-shares-rejects: flow-vars
 # WORST PATHS
 # The twenty worst setup (slow) and hold (fast) endpoints of every clock, on
 # the routed database with the signoff run's extracted parasitics per corner.
+# Each corner is timed in a session of its own, as the signoff run times it.
 PATHS_ODB ?= $(FINAL_ODB)
 PATHS_SPEF_SLOW ?= build/signoff/parasitics/SS.spef
 PATHS_SPEF_FAST ?= build/signoff/parasitics/FF.spef
@@ -355,7 +356,8 @@ PATHS_SPEF_FAST ?= build/signoff/parasitics/FF.spef
 
 worst-paths:
 	$(ORFS_LAYOUT) vars
-	. $(LAYOUT_OBJECTS)/vars.sh && PATHS_ODB=$(PATHS_ODB) PATHS_SPEF_SLOW=$(PATHS_SPEF_SLOW) PATHS_SPEF_FAST=$(PATHS_SPEF_FAST) $(CHECK_OPENROAD) scripts/worst_paths.tcl -log $(LAYOUT_HOME)/reports/asap7/tbr_top/base/worst_paths.log
+	. $(LAYOUT_OBJECTS)/vars.sh && PATHS_ODB=$(PATHS_ODB) PATHS_CORNER=slow PATHS_SPEF=$(PATHS_SPEF_SLOW) $(CHECK_OPENROAD) scripts/worst_paths.tcl -log $(LAYOUT_HOME)/reports/asap7/tbr_top/base/worst_paths_slow.log
+	. $(LAYOUT_OBJECTS)/vars.sh && PATHS_ODB=$(PATHS_ODB) PATHS_CORNER=fast PATHS_SPEF=$(PATHS_SPEF_FAST) $(CHECK_OPENROAD) scripts/worst_paths.tcl -log $(LAYOUT_HOME)/reports/asap7/tbr_top/base/worst_paths_fast.log
 
 # HAND-OFF VIEWS
 # Every view comes from the routed database in LAYOUT_HOME and its extracted
