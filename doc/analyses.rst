@@ -227,7 +227,12 @@ What was not run
   own, held against the router's totals above. The router's own per-edge
   capacities were not read.
 * The figures are from r11, whose routes r12 keeps but for the ECO stage's
-  eight nets and the 152 that its route moved. On r12 only the trunk-wire
-  target ran again (above); congestion (global route, the same as r11's)
-  and the workload power were not run on r12, where signoff's power is
-  62.81 mW against s11's 62.82 mW.
+  eight nets and the 152 that its route moved. On r12 the trunk-wire target
+  ran again (above), and so did the workload power and IR (``make power
+  ANALYSIS_LAYOUT=<r12's layout folder> ANALYSIS_RUN=r12`` with the
+  scripts of commit 7ff7b86): 46.770 mW in all against r11's 46.773 (clk_core 17.880 mW
+  against 17.883, the other domains and the macros unchanged to the third
+  decimal), 38.971 mW with the required macro figures, and the same IR drop
+  (VDD 13.70 mV, 1.96%; VSS 14.18 mV, 2.03%, at the same node). Signoff's
+  power is 62.81 mW on r12 against s11's 62.82 mW. The congestion target
+  was not run on r12: it reads the global route, which is r11's.

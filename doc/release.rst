@@ -126,7 +126,11 @@ Open items
   planned (doc/analyses.rst).
 * 84,175 cells against the requirements' estimate of about 50,000.
 * Four mutants of the all draw survive (doc/verification.rst).
-* Not run on r12: the synthesised half of ``make lockstep`` (the routed
-  half passed), and the congestion and power analyses.
-* ``make worst-paths`` times the worst hold endpoint at +4.2 ps at FF where
-  signoff times it at +9.3 ps; the difference was not examined.
+* Not run on r12: the congestion analysis (global route is r11's).
+
+After the release commit, both halves of ``make lockstep`` and the workload
+power ran on r12 and pass or agree (record r12_eco, doc/analyses.rst), and
+``make worst-paths`` was corrected (commit 975f815): it read the SDC before
+the SPEF, so the port budgets' reference registers were chosen on wires of
+no load and the worst hold endpoint read +4.2 ps where signoff reads +9.3
+ps; it now agrees with signoff.

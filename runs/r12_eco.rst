@@ -150,9 +150,10 @@ block metal.
 Worst paths
 -----------
 
-``make worst-paths`` on r12 with s12's extracted parasitics (the five worst of
-the twenty endpoints per clock and check that the report lists; ps, required,
-actual and slack):
+``make worst-paths`` on r12 with s12's extracted parasitics, one corner a
+session (commit 975f815; the five worst of the twenty endpoints per
+clock and check in the clock's own group; the ``set_max_delay`` groups of the
+crossings and scan ports are left out here; ps, required, actual and slack):
 
 .. code-block:: text
 
@@ -163,48 +164,48 @@ actual and slack):
         u_lane2.u_build.remain_q[16]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1216.1 1195.5   20.6 (MET)
         u_lane2.u_build.delim_q[4]$_SDFFE_PP1P_/D (SDFHx1_ASAP7_75t_L) 1213.0 1191.4   21.6 (MET)
         u_lane1.u_build.fifo_data[11]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1200.2 1178.5   21.7 (MET)
+    clk_phy setup, slow corner, 20 worst endpoints
+      max_delay/setup group clk_phy
+        u_lane0.u_phy_tx.tx_data[17]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3135.0 2014.3 1120.7 (MET)
+        u_lane0.u_phy_tx.tx_data[14]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3134.9 2014.1 1120.8 (MET)
+        u_lane0.u_phy_tx.tx_data[13]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3134.7 2013.9 1120.8 (MET)
+        u_lane0.u_phy_tx.tx_data[15]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3134.9 2014.0 1120.9 (MET)
+        u_lane0.u_phy_tx.tx_data[16]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3134.9 2014.0 1120.9 (MET)
+    clk_fab setup, slow corner, 20 worst endpoints
+      max_delay/setup group clk_fab
+        u_prefetch.u_fab.arlen_q[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1307.5 1222.9   84.5 (MET)
+        u_prefetch.u_fab.arbeat_q[24]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1307.5 1221.7   85.8 (MET)
+        u_prefetch.u_fab.arbeat_q[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1309.5 1223.0   86.5 (MET)
+        u_prefetch.u_fab.arbeat_q[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1308.2 1220.7   87.5 (MET)
+        u_prefetch.u_fab.arbeat_q[25]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1307.8 1219.9   87.8 (MET)
+    clk_ring setup, slow corner, 20 worst endpoints
+      max_delay/setup group clk_ring
+        u_ring.ring_out_data[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.7 5077.3 4708.4 (MET)
+        u_ring.ring_out_data[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.7 5076.2 4709.6 (MET)
+        u_ring.ring_out_data[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.7 5076.0 4709.7 (MET)
+        u_ring.ring_out_data[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.8 5075.9 4709.9 (MET)
+        u_ring.ring_out_data[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.7 5075.4 4710.3 (MET)
     clk_core hold, fast corner, 20 worst endpoints
       min_delay/hold group clk_core
-        u_lane0.u_vec_fifo.mem_q[3][14]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  208.6  212.8    4.2 (MET)
-        u_host.upd_field_q[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  199.4  207.7    8.3 (MET)
+        u_lane0.u_vec_fifo.mem_q[3][14]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  208.6  217.9    9.3 (MET)
         u_config.cfg_bssid[19]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_L)  219.0  228.5    9.5 (MET)
         u_config.cfg_mac[10]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_L)  217.7  227.4    9.7 (MET)
         u_config.cfg_aid[2]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_L)  220.4  231.9   11.5 (MET)
-    clk_phy setup, slow corner, 20 worst endpoints
-      max_delay/setup group clk_phy
-        u_lane0.u_phy_tx.tx_data[17]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3135.0 2013.7 1121.3 (MET)
-        u_lane0.u_phy_tx.tx_data[14]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3134.9 2013.6 1121.3 (MET)
-        u_lane0.u_phy_tx.tx_data[13]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3134.7 2013.3 1121.3 (MET)
-        u_lane0.u_phy_tx.tx_data[15]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3134.9 2013.5 1121.4 (MET)
-        u_lane0.u_phy_tx.tx_data[16]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L) 3134.9 2013.4 1121.4 (MET)
+        u_lane2.u_align.received_q[0]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_L)  238.4  251.2   12.8 (MET)
     clk_phy hold, fast corner, 20 worst endpoints
       min_delay/hold group clk_phy
-        u_lane0.u_phy_tx.txvec_data[19]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  100.8  117.1   16.3 (MET)
+        u_lane0.u_phy_tx.txvec_data[19]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  100.8  118.2   17.4 (MET)
         u_lane0.u_rx_fifo.mem_q[2][34]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)   87.8  105.6   17.8 (MET)
         u_reset.u_phy_ack.meta_q$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)   97.0  114.8   17.8 (MET)
         u_lane0.u_rx_fifo.mem_q[5][1]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)   99.2  117.0   17.8 (MET)
         u_lane0.u_phy_tx.txvec_data[23]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)   96.1  114.2   18.1 (MET)
-    clk_fab setup, slow corner, 20 worst endpoints
-      max_delay/setup group clk_fab
-        u_prefetch.u_fab.arlen_q[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1307.5 1221.3   86.2 (MET)
-        u_prefetch.u_fab.arbeat_q[24]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1307.5 1220.0   87.5 (MET)
-        u_prefetch.u_fab.arbeat_q[9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1309.5 1221.4   88.2 (MET)
-        u_prefetch.u_fab.arbeat_q[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1308.2 1219.0   89.2 (MET)
-        u_prefetch.u_fab.arbeat_q[25]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1307.8 1218.3   89.5 (MET)
     clk_fab hold, fast corner, 20 worst endpoints
       min_delay/hold group clk_fab
         u_prefetch.u_fab.beat_q[179]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)   94.4  111.8   17.4 (MET)
         u_prefetch.u_fab.wr_gray[23]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)   91.4  108.9   17.5 (MET)
-        u_prefetch.u_fab.beat_q[230]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   94.1  112.1   18.0 (MET)
         u_prefetch.u_pay_fifo.mem_q[3][23]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)   85.3  103.3   18.1 (MET)
         u_prefetch.u_fab.beat_q[53]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)   94.9  113.0   18.1 (MET)
-    clk_ring setup, slow corner, 20 worst endpoints
-      max_delay/setup group clk_ring
-        u_ring.ring_out_data[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.7 5077.8 4707.9 (MET)
-        u_ring.ring_out_data[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.7 5076.7 4709.0 (MET)
-        u_ring.ring_out_data[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.7 5076.6 4709.1 (MET)
-        u_ring.ring_out_data[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.8 5076.5 4709.3 (MET)
-        u_ring.ring_out_data[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 9785.7 5076.0 4709.7 (MET)
+        u_prefetch.u_pay_fifo.mem_q[3][18]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)   86.0  104.3   18.3 (MET)
     clk_ring hold, fast corner, 20 worst endpoints
       min_delay/hold group clk_ring
         u_ring.reg_bssid[56]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_L)   86.5  104.2   17.7 (MET)
@@ -213,10 +214,15 @@ actual and slack):
         u_ring.reg_bssid[87]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_L)   87.8  107.5   19.8 (MET)
         u_ring.in_q[46]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)   78.4   98.2   19.8 (MET)
 
-The setup figures agree with s12's. The worst hold endpoint is s12's too
-(``u_lane0.u_vec_fifo.mem_q[3][14]`` from ``scan_in[0]``), but the report
-times it 5.1 ps tighter than signoff's +9.3 ps at FF; the difference was not
-examined.
+The setup figures agree with s12's (+18.5 ps), and so does the worst hold
+endpoint, ``u_lane0.u_vec_fifo.mem_q[3][14]`` from ``scan_in[0]``, at +9.3 ps
+at FF. The first version of the report read the SDC before the SPEF and
+loaded both corners in one session. The SDC sets each port budget against
+the register nearest the mean clock arrival, chosen when it is read, so the
+budgets were measured on wires of no load: that version timed the endpoint
+at +4.2 ps (fast alone, the same order: -8.3 ps). With the SPEF read first
+and both corners loaded it reads +8.9 ps, since the register is then chosen
+nearest the mean at both corners; with the fast corner alone, +9.3 ps.
 
 Lockstep
 --------
@@ -226,6 +232,13 @@ tb/lockstep/lockstep.sh`` on r12's 6_final.v, 23:25 to 23:40 UTC): every one
 of the twelve bench cases passed, with all 46 outputs of the RTL and the
 routed netlist equal on every clock edge (``PASS lockstep: RTL and netlist
 outputs equal in every run``).
+
+The synthesised half (``FLOW_HOME=... LOCKSTEP_JOBS=2 LOCKSTEP_SEEDS=3
+tb/lockstep/lockstep.sh`` on r12's 1_2_yosys.v, which is r11's, with the
+bench of commit 7ff7b86, 00:29 to 00:39 UTC on 2026-12-22): every one of the
+twelve cases from three random starts passed, 46 outputs equal on every
+edge (``PASS lockstep: RTL and netlist outputs equal in every run``; the
+longest, ``selection``, over 666,281 clock edges).
 
 Release run
 -----------
@@ -264,6 +277,6 @@ Not run
   two comment edits, from a script that runs the same command as ``make
   eco``, because the first ``make eco`` was stopped to add the slew split;
   its report pass ran under ``make eco``.
-* The synthesised half of ``make lockstep``, and the congestion and power
-  analyses (global route is r11's; signoff's power, 62.81 mW, is within
-  0.01 mW of s11's).
+* The congestion analysis (global route is r11's). The synthesised half of
+  ``make lockstep`` and the workload power ran after the release commit
+  (above, and doc/analyses.rst).

@@ -121,14 +121,18 @@ Open:
   cells, buffers and ties aside (s12).
 * The mutants that survive (four of the all draw) change no output that the
   interface shows; they are listed in doc/verification.rst.
-* Lockstep: the routed half of `make lockstep` (tb/lockstep/lockstep.sh on
-  r12's 6_final.v, one seed, 8 jobs) passed every bench case with all 46
-  outputs equal on every edge (record r12_eco); the synthesised half last
-  ran on r10's netlist.
-* Not run on r12: the congestion and power analyses (r11's; global route is the same, and
-  signoff's power differs by 0.01 mW). `make worst-paths` on r12 times the
-  worst hold endpoint 5.1 ps tighter than signoff (+4.2 against +9.3 ps at
-  FF, record r12_eco); the difference was not examined.
+* Lockstep: both halves of `make lockstep` pass on r12's netlists. The routed
+  half (tb/lockstep/lockstep.sh on r12's 6_final.v, one seed, 8 jobs) and
+  the synthesised half (r12's 1_2_yosys.v, which is r11's, three seeds, 2
+  jobs) passed every bench case with all 46 outputs equal on every edge
+  (record r12_eco).
+* Not run on r12: the congestion analysis (it reads the global route, which
+  is r11's). The workload power and IR ran on r12 (46.77 mW, IR 1.96% and
+  2.03%, doc/analyses.rst). `make worst-paths` now times each corner in a
+  session of its own with the parasitics read before the SDC, and on r12
+  it agrees with signoff (setup +18.5 ps at SS, hold +9.3 ps at FF); its
+  first version chose the port budgets' reference registers before the
+  SPEF was read and timed the worst hold endpoint at +4.2 ps.
 
 ## Using it
 
