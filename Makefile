@@ -230,7 +230,7 @@ LAYOUT_RESULTS := $(LAYOUT_HOME)/results/asap7/tbr_top/base
 ORFS_LAYOUT = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(LAYOUT_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: cts grt route eco gds
+.PHONY: cts grt route eco eco-wire-check gds
 
 cts:
 	mkdir -p $(LAYOUT_RESULTS)
@@ -257,6 +257,11 @@ LAYOUT_LOGS := $(LAYOUT_HOME)/logs/asap7/tbr_top/base
 # with ECO_MEND=0 writes (5_4_eco_report.log), since extraction in the same
 # session would drop the router's patches.
 ECO_MEND ?= 2
+# ECO_HOLD=1 routes the touched nets in a session of their own with every
+# other wire held as fixed metal (flow/eco_hold.tcl); 0, the default until a
+# signoff run has judged a layout routed so, routes them in the stage's
+# session, where the router passes over every tile.
+ECO_HOLD ?= 0
 
 eco:
 	$(ORFS_LAYOUT) vars
@@ -264,9 +269,18 @@ eco:
 		. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=0 openroad -exit -no_splash -threads $(NUM_CORES) \
 			$(CURDIR)/flow/eco.tcl -log $(LAYOUT_LOGS)/5_4_eco_report.log; \
 	fi
-	. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=$(ECO_MEND) openroad -exit -no_splash -threads $(NUM_CORES) \
+	. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=$(ECO_MEND) ECO_HOLD=$(ECO_HOLD) openroad -exit -no_splash -threads $(NUM_CORES) \
 		$(CURDIR)/flow/eco.tcl -log $(LAYOUT_LOGS)/5_4_eco.log
 	$(ORFS_LAYOUT) do-5_route.sdc
+
+# The held route's wires come back as steps (flow/eco_wire.tcl): on a routed
+# database every wire with a non-default rule, a quarter with patches and a
+# spread of the rest must read back the same after a replay, and a replay
+# with one point moved must not.
+WIRE_ODB ?= $(FINAL_ODB)
+
+eco-wire-check:
+	WIRE_ODB=$(WIRE_ODB) FLOW_DIR=$(CURDIR)/flow $(CHECK_OPENROAD) tests/eco/wire_roundtrip.tcl -log $(LAYOUT_HOME)/reports/asap7/tbr_top/base/wire_roundtrip.log
 
 gds:
 	$(ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -20,6 +20,7 @@
 # 5_3_fillcell.odb each time. RESULTS_DIR and REPORTS_DIR may point at a copy
 # of the run's files.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(FLOW_DIR) eco_wire.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
@@ -887,9 +888,94 @@ eco_note "nets routed again: [dict size $dirty] ($destroyed still had wires)"
 eco_list net [lsort [dict keys $dirty]]
 
 # ROUTING
+# In a fresh session the detailed router takes every routed net as its own
+# to improve: on r11's database it rerouted the whole block twice over to
+# route eight nets (1 h 33 min at 12 threads) and moved 152 wires beyond
+# them. With ECO_HOLD = 1 the nets to route go to a session of
+# their own (flow/eco_hold.tcl) in which every other signal net is held as
+# fixed wiring, and their new wires come back as the wire encoder's steps:
+# no other wire can move. ECO_HOLD = 0 (the default) routes in this session
+# as before.
+# Nets whose detailed wires went although they are not listed above are
+# routed again with the others: on r11's database six leaf nets of
+# clk_lane0_part1 beside the resized buffers lost theirs (in r12 the router
+# then routed them anew). The stage names which step dropped them.
+proc lost_wires {} {
+  set lost {}
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $::dirty $name] && [dict exists $::wires_before $name] && [$net getWire] eq "NULL"} {
+      lappend lost $name
+    }
+  }
+  return [lsort $lost]
+}
+set lost_before [lost_wires]
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set lost_after [lost_wires]
+eco_note "nets without their wires before the incremental global route ends: [llength $lost_before], after it: [llength $lost_after]; routed again"
+eco_list net $lost_after
+foreach name $lost_after {
+  dict set dirty $name 1
+}
+set hold [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) == 1}]
+if {$hold} {
+  set hold_dir $::env(RESULTS_DIR)/eco_hold
+  file delete -force $hold_dir
+  file mkdir $hold_dir
+  write_def $hold_dir/patched.def
+  set f [open $hold_dir/nets.txt w]
+  puts $f [join [lsort [dict keys $dirty]] "\n"]
+  close $f
+  # The guides of the nets to route, from the incremental global route.
+  write_guides $hold_dir/all.guide
+  set f [open $hold_dir/all.guide]
+  set g [open $hold_dir/routed.guide w]
+  set name ""
+  set keep 0
+  set guided 0
+  while {[gets $f line] >= 0} {
+    if {$name eq ""} {
+      set name [string trim $line]
+      set keep [dict exists $dirty $name]
+      incr guided $keep
+    }
+    if {$keep} {
+      puts $g $line
+    }
+    if {[string trim $line] eq ")"} {
+      set name ""
+    }
+  }
+  close $f
+  close $g
+  file delete $hold_dir/all.guide
+  if {$guided != [dict size $dirty]} {
+    error "ECO: $guided of [dict size $dirty] nets to route have guides"
+  }
+  set status [catch {exec env ECO_HOLD_DIR=$hold_dir openroad -exit -no_splash -threads [thread_count] \
+    $::env(FLOW_DIR)/eco_hold.tcl -log $hold_dir/route.log >@ stdout 2>@ stderr} message]
+  if {$status} {
+    error "ECO: the held route failed ($message); see $hold_dir/route.log"
+  }
+  file copy -force $hold_dir/drc.rpt $::env(REPORTS_DIR)/5_eco_drc.rpt
+  array unset ::eco_hold_wires
+  source $hold_dir/wires.tcl
+  foreach name [dict keys $dirty] {
+    if {![info exists ::eco_hold_wires($name)]} {
+      error "ECO: the held route wrote no wire for $name"
+    }
+    set net [$block findNet $name]
+    replay_wire $net $::eco_hold_wires($name)
+    if {[wire_steps $net] ne $::eco_hold_wires($name)} {
+      error "ECO: the wire of $name reads back other than the held route wrote it"
+    }
+  }
+  eco_note "held route: [exec grep -c {} $hold_dir/nets.txt] nets routed in a session of their own, [regexp -inline {[0-9]+ nets held as fixed wiring} [exec grep {ECO hold:} $hold_dir/route.log]]"
+} else {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 
 foreach keep_out $keep_outs {
   odb::dbObstruction_destroy $keep_out
@@ -924,7 +1010,12 @@ close $f
 eco_note "router markers after the ECO: $left"
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-eco_extract $spef
+# The mended database's parasitics go to a file of their own: 5_eco.spef
+# stays the routed database's, which a later mend pass reads (a mend run
+# again on its own once read its predecessor's mended SPEF against the
+# unmended database, which passed the file's date check and found nothing
+# to mend).
+eco_extract $::env(RESULTS_DIR)/5_eco_mended.spef
 eco_timing mended
 eco_slew mended
 eco_clock mended
