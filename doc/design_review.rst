@@ -9,7 +9,9 @@ made it (sm4: signoff bench, coverage and mutants on commit f340892; s07: the
 whole signoff run on run r07's GDS at commit 541f15a; r06 and r07: the clock
 tree and routing runs). R6 is measured on the routed database of run r12 with
 its extracted SPEF and passes there: every one of the 10,099 clk_core sinks
-lies between 279.8 and 329.9 ps, skew 50.1 ps (record r12_eco). On r11 it
+lies between 279.8 and 329.9 ps, skew 50.1 ps (record r12_eco), and the
+clean build of the release commit (run r13, record r13_release) measured the
+same. On r11 it
 failed (insertion 356.2 ps, skew 76.7 ps, 127 sinks over 350 ps in g_lane0,
 where the level-1 net of branch ``clk_lane0_part1`` took 23 ps more than
 estimated); the ECO stage's clock window mend gave two buffers below the gate
@@ -37,7 +39,7 @@ R4   medium   Whole EOF delimiters cannot reach a length of 2 mod 4 EOF delimite
 R5   medium   One lane per AC sent one A-MPDU and two QoS Nulls     Several lanes may share an AC; one claim per AC   bench workload with three lanes on one AC;    pass, sm4
               for a single-AC upload on three links                 per cycle with rotating priority; 64-bit          Murphi claim model
                                                                     crossbar
-R6   high     No floor on clock insertion: ungated sinks near the   Every clk_core sink between 270 and 350 ps,       skew and insertion script on the routed SPEF  pass, r12
+R6   high     No floor on clock insertion: ungated sinks near the   Every clk_core sink between 270 and 350 ps,       skew and insertion script on the routed SPEF  pass, r12, r13
               entry at 60 to 150 ps, skew up to 210 ps              padded branches, gate-matched ungated branch
 R7   medium   Equal lane bands left lane 1 at 60 to 76% density,    Bands sized by area, 6 um bank channels, 6 um     floorplan check in CI, first placement's      pass, r02
               no room in front of the cache pins                    cache pin channels                                density

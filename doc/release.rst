@@ -1,15 +1,39 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``tbr_top`` is the layout of run r12 (record runs/r12_eco.rst):
-the databases of run r11 through detailed route and fill, then the ECO stage
-with its routing mend, fill and GDS. Until r12 the release was r11's layout,
-which signoff run s11 failed on 12 slew pins of one net and one V1 spacing
-marker, and whose clock window missed on 127 sinks (record
-runs/r11_release.rst).
+Release 1.0 of ``tbr_top`` is commit 7ff7b86 and the layout of run r12
+(record runs/r12_eco.rst): the databases of run r11 through detailed route
+and fill, then the ECO stage with its routing mend, fill and GDS. Until r12
+the release was r11's layout, which signoff run s11 failed on 12 slew pins
+of one net and one V1 spacing marker, and whose clock window missed on 127
+sinks (record runs/r11_release.rst).
 
-Build
------
+Clean build at the release commit
+---------------------------------
+
+Run r13 (record runs/r13_release.rst): ``make signoff NUM_CORES=12`` in a
+fresh clone of commit 7ff7b86, with build/ a link to an empty folder, from
+00:08:23 to 05:16:12 UTC on 2026-12-22 (5 h 08 min), exit status 0:
+
+.. code-block:: text
+
+    SIGNOFF PASS tbr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: synth_cells=84175 cell_area_um2=12631 wire_length_um=6.7004e+05 power_mw=62.814
+             setup_slack_ns=0.018519 hold_slack_ns=0.009069
+
+with every own check passing (clock window 279.8 to 329.9 ps, skew 50.1 ps;
+gated share 96.91%; 32 of 32 gate enables, least 178.8 ps; SLVT 1.50%;
+floorplan and corridors; four-state; scan shift and scan capture; views-check
+29 of 29). Its databases through detailed route equal r11's byte for byte,
+its final database equals r12's, and its GDS equals r12's but for the dates
+in the headers, so the figures below, r12's, are the clean build's.
+``signoff run --release`` on the clean build: SIGNOFF PASS, 28 passed (``signoff run signoff/tbr.toml --release -j 12``
+in the same clone, 05:19 to 05:49 UTC; record r13_release); the release
+bars find nothing open.
+
+How r12 was built
+-----------------
+
 
 r11: ``make signoff NUM_CORES=12`` ran in a clean clone of commit fefa6c2,
 with build/ a link to an empty folder, from 12:55:38 UTC. Synthesis,
@@ -36,11 +60,9 @@ release run  ``signoff run signoff/tbr.toml --release -j 10`` at    22:56 - 23:2
 ============ ====================================================== ==============
 
 No file that synthesis, placement, the tree, global route or detailed route
-reads changed between fefa6c2 and the release commit, so a clean ``make
-signoff`` at the release commit runs those stages on r11's inputs at the same
-thread count. That clean run was not repeated: with the routing mend it now
-takes about 7 hours. The release commit is the commit that carries this
-file; it differs from ad93181 only in documents and records.
+reads changed between fefa6c2 and the release commit, and run r13 (above)
+ran the whole flow again from a clean checkout of 7ff7b86, which differs
+from ad93181 only in documents and records.
 
 Verdict of the whole signoff run s12 (at 510b651)
 --------------------------------------------------
@@ -121,12 +143,15 @@ branches; mutants 26 of 30 and 16 of 20; the RTL comparison passes.
 Open items
 ----------
 
-* The clean ``make signoff`` at the release commit (above).
 * The trunk carries 14.0% of its wire on M6 and M7, not the whole of it as
   planned (doc/analyses.rst).
 * 84,175 cells against the requirements' estimate of about 50,000.
 * Four mutants of the all draw survive (doc/verification.rst).
 * Not run on r12: the congestion analysis (global route is r11's).
+* The ECO stage's route in its own session passes over every tile and moved
+  152 nets besides the eight it was given (r12, r13). The held route that
+  keeps every other wire (``ECO_HOLD=1``, after the release, run r14) is off
+  by default until a whole signoff run and a clean build have judged it.
 
 After the release commit, both halves of ``make lockstep`` and the workload
 power ran on r12 and pass or agree (record r12_eco, doc/analyses.rst), and

@@ -46,7 +46,10 @@ foreach net [$block getNets] {
 }
 puts "ECO hold: $held nets held as fixed wiring ($held_shapes shapes), [dict size $routed] to route"
 
+# The layers are given here: a session from a DEF has no routing layers set,
+# and run r14's held route took one net onto M8.
 detailed_route -output_drc $dir/drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # THE ROUTED WIRES

@@ -24,6 +24,8 @@ r09   f557ae9+   GDS            +14.7 ps     0            +2.8 ps 0          0  
 r10   efd5b60    GDS            +7.7 ps      0            -1.1 ps 0          0     12,616       84,338
 r11   fefa6c2    GDS            +18.3 ps     0            +6.7 ps 0          0     12,630       84,175
 r12   510b651    GDS (ECO)      +18.5 ps     0            +9.1 ps 0          0     12,631       84,175
+r13   7ff7b86    GDS (clean)    +18.5 ps     0            +9.1 ps 0          0     12,631       84,175
+r14   0aac76a+   GDS (ECO hold) +18.5 ps     0            +7.2 ps --         9     12,631       84,175
 ===== ========== ============== ============ ============ ======= ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -89,3 +91,15 @@ r12   510b651    GDS (ECO)      +18.5 ps     0            +9.1 ps 0          0  
   510b651 (record r12_eco). s12 passed every check and failed only on the
   three pending rows, which had nothing left to excuse; every own check
   passes (clock window 279.8 to 329.9 ps). Release 1.0.
+* r13: ``make signoff NUM_CORES=12`` in a clean clone of the release commit
+  7ff7b86, 00:08 to 05:16 UTC (5 h 08 min), exit 0: SIGNOFF PASS, 28
+  passed, and every own check passes (record r13_release). Its databases
+  through detailed route equal r11's byte for byte, and its final database
+  r12's, so its figures are r12's. It is release 1.0's clean build.
+* r14: r11's routed database through the ECO stage with the held route
+  (``ECO_HOLD=1``, commit 0aac76a with a wait for memory added for the
+  trial): 14 nets routed with every other wire held, 0 other nets changed,
+  0 markers; then GDS and the signoff checks that a route can change
+  (record r14_held_eco). WNS, TNS and hold are the signoff slack check's
+  at SS and FF; DRC counts the nine corner-spacing markers of signoff's
+  routing check, which also found one net on M8. Not a release.

@@ -17,23 +17,31 @@ scaled by `make picture-routed`. The placed picture of run r05
 
 ## Targets and results
 
-Figures come from run r12 (record runs/r12_eco.rst): the databases of run
-r11 through detailed route and fill (`make signoff NUM_CORES=12` in a clean
-clone of commit fefa6c2, 12:55 to 16:48 UTC; record runs/r11_release.rst),
-then the ECO stage with its routing mend, fill, GDS, the whole signoff run
-`s12` in modes `func` and `shift`, the hand-off views and the project's own
-checks with the flow of commit 510b651, at 12 threads (19:46 to 23:03 UTC).
-No file that synthesis, placement, the tree or routing reads changed between
-the two commits. Release 1.0 (doc/release.rst) is that layout. RTL freeze is
-declared at commit fefa6c2, with the outline set in flow/config.mk at commit
-8f11b62: die 232.092 x 156.330 um (36,282.9 um2), core 227.772 x 152.010 um
-(34,623.6 um2). s12 passed every check and failed only on the three pending
-rows of r11's misses, which found nothing left to excuse; with them removed
-(commit ad93181) `signoff run --release` on that build ends **SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults have nothing to judge). Every own
-check passes on the routed database, the clock window included. A clean
-`make signoff` at the new commits has not been run (about 7 hours with the
-routing mend). The design is one level, so flat timing across a hierarchy
-does not apply.
+Figures come from run r12 (record runs/r12_eco.rst), and run r13 (record
+runs/r13_release.rst) gives every one of them again from a clean checkout:
+`make signoff NUM_CORES=12` in a fresh clone of commit 7ff7b86, the release
+commit of release 1.0 (doc/release.rst), with build/ a link to an empty
+folder, ran from 00:08 to 05:16 UTC on 2026-12-22 (5 h 08 min) and ended
+**SIGNOFF PASS** (28 passed; lock, frozen, antenna, rebuilt, levels and faults
+have nothing to judge) in modes `func` and `shift`, with every own check
+passing on the routed database (clock window, insertion and skew, gated
+share, every gate enable at SS and FF, SLVT share, floorplan and M7
+corridors, four-state reset, scan shift and scan capture through all eight
+chains, and the views' read-back). r13's databases through detailed route
+equal r11's byte for byte and its final database equals r12's, so the table's
+s12 figures are r13's too. r12 took r11's databases (`make signoff` in a
+clean clone of commit fefa6c2) through the ECO stage with its routing mend,
+fill, GDS, the whole signoff run `s12`, the hand-off views and the own checks
+with the flow of commit 510b651. RTL freeze is declared at commit fefa6c2,
+with the outline set in flow/config.mk at commit 8f11b62: die 232.092 x
+156.330 um (36,282.9 um2), core 227.772 x 152.010 um (34,623.6 um2).
+`signoff run --release` on r12's build (commit ad93181) ended **SIGNOFF PASS**
+(28 passed), and on r13's own build it ended **SIGNOFF PASS** again (28
+passed, 05:19 to 05:49 UTC). The design is one level, so flat timing across
+a hierarchy does not apply. Commits after 7ff7b86 change reports, records and
+the ECO stage: an optional held route (`ECO_HOLD=1`, off by default; run
+r14) and, with the default, only the stage's report and the name of its
+mended SPEF, so `make signoff` builds r13's layout.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -53,7 +61,7 @@ does not apply.
 | SLVT share | at most 25% | 1.50% (1,373 of 91,597) | r12 |
 | clock slew at TT | 60 ps | met (55.6 ps) | s12 |
 | global route overflow | none | none | r11 |
-| detailed route | no marker | 0 after seven passes (r11, 2 h 21 min at 12 threads), and 0 after the ECO stage's route of 8 nets (1 h 33 min) | r11, r12 |
+| detailed route | no marker | 0 after seven passes (r11, 2 h 21 min at 12 threads; r13, the same passes, 1 h 37 min), and 0 after the ECO stage's route of 8 nets (r12, 1 h 33 min; r13, 1 h 0 min) | r11, r12, r13 |
 | static IR drop | within 3% per rail | pass at 62.8 mW (workload, TT), worst 2.05% | s12 |
 | DRC and LVS of the GDS | clean | DRC: no judged marker in the 77 windows the deck drew (r11's V1.S.2 marker routed away by the ECO stage), LVS 7 of 7 (metal traced to the cells' pins, no device extraction on this kit) | s12 |
 | RTL against netlist | every output and register | `rtl` passes (7 of 7; 86 of 40,854 points rest on random cycles) | s12 |
@@ -62,7 +70,9 @@ does not apply.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/units.rst), the
+Closed: `make signoff` from a clean checkout at the release commit (run r13,
+SIGNOFF PASS, every own check passing), the specification (doc/plan.rst,
+doc/interface.rst, doc/units.rst), the
 review table (doc/design_review.rst), the Murphi models of the ordering protocol
 (doc/models.rst), the reference model and the bench with its held-word checks
 on every output, the whole RTL at full size, constraints for `func` and
@@ -99,20 +109,30 @@ Fixed since s11/r11, each at its cause (record r12_eco):
 
 Open:
 
-* The release's `make signoff` from a clean checkout: r12 reuses r11's
-  databases through detailed route, built by a clean `make signoff` at
-  fefa6c2; no file those stages read has changed since, but the clean run at
-  the release commit has not been repeated (about 7 hours now).
 * The trunk routes mostly on M4 and M5: M6 and M7 carry 14.0% of its wire in
   r12 (doc/analyses.rst). Holding the trunk alone to M6 and M7 needs a
   per-net layer range, which the global router does not offer
   (`set_routing_layers -clock` holds every non-leaf clock net, and
   overflowed the corridors in r07a). The tree's padding still counts on a
   trunk gain that comes from those layers; where it does not come, the ECO
-  stage's clock window mend now closes the gap.
-* The ECO stage's detailed route passes over every tile even for a few nets
-  (1 h 33 min at 12 threads on r12), and it changed 152 nets besides the
-  eight it was given, among them five gate nets of the trunk.
+  stage's clock window mend now closes the gap. The ECO stage's held route
+  (below) would allow a route of the trunk's nets alone, on M6 and M7, with
+  every other wire held; that has not been tried.
+* The ECO stage's default route, in the stage's own session, passes over
+  every tile even for a few nets (1 h 0 min at 12 threads in r13) and moved
+  152 nets besides the eight it was given, among them five gate nets of the
+  trunk. The held route (`ECO_HOLD=1`, flow/eco_hold.tcl) routes the touched
+  nets in a session of their own with every other wire held as fixed metal:
+  on r11's database (run r14) it routed 14 nets (the 8 and 6 whose wires
+  the incremental global route had dropped) in 16 min, changed no other
+  net and left no router marker, with setup, hold, slew and the clock
+  window met. Signoff's routing check then failed it: nine corner-spacing
+  markers between rerouted nets and held neighbours (three of them also
+  M3.S.6 markers of the DRC deck), which the router does not appear to
+  check against special wiring, and one net on M8, since the session from
+  the DEF had no layers set (now given, not yet run). It
+  stays off by default until a whole signoff run and a clean `make signoff`
+  have judged a layout routed so.
 * Size: 84,175 synthesised standard cells against the requirements' estimate
   of about 50,000, with `PHY_FIFO_DEPTH` at its lower bound; the plan's table
   of cells per unit (doc/plan.rst, Synthesised size per unit) shows the lanes
@@ -148,7 +168,9 @@ models.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | bench, coverage and mutants |
 | `make place` | synthesis, floorplan, grid and global placement into build/flow |
-| `make cts grt route eco gds` | clock tree, global route, detailed route, the ECO stage (`ECO_MEND=2`, the default: a report pass that extracts, then threshold swaps, the clock window mend, slew splits, the signoff markers listed in flow/eco_markers.txt and a route of the touched nets; `ECO_MEND=1` swaps only; see flow/eco.tcl), fill and GDS in build/flow_cts, each from the database the one before saved |
+| `make cts grt route eco gds` | clock tree, global route, detailed route, the ECO stage (`ECO_MEND=2`, the default: a report pass that extracts, then threshold swaps, the clock window mend, slew splits, the signoff markers listed in flow/eco_markers.txt and a route of the touched nets; `ECO_MEND=1` swaps only; `ECO_HOLD=1` routes the touched nets in a session of their own with every other wire held, flow/eco_hold.tcl; see flow/eco.tcl), fill and GDS in build/flow_cts, each from the database the one before saved |
+| `make eco-wire-check` | the held route's wire hand-back on a routed database (`WIRE_ODB=`): 400 wires replayed and read back equal, and a moved point seen |
+| `scripts/gds_compare.py A.gds B.gds` | two GDS files compared record by record with the library and cell dates left out |
 | `make views` | GDS, DEF, LEF abstract, Liberty per corner, netlists, SPEF, port SDC per mode and corner, and scan chains into build/handoff |
 | `make views-check` | each view read back by OpenROAD or OpenSTA, and the block timed as a black box against the flat run |
 | `make check-floorplan` | floorplan, pin, corridor and scan-chain rules; with `ROUTED_ODB=` also the routed corridors |
@@ -158,7 +180,7 @@ models.
 | `make scan-capture` | load, one capture edge per clock and unload on the routed netlist, each bit against the netlist's own next state |
 | `make lockstep` | the RTL and the synthesised and routed netlists side by side over the bench cases, every output compared every cycle |
 | `make bench-wrap bench-txvector-reset` | the bench runs outside the sign-off bench: the 16-bit index wrap, and a TXVECTOR held through a clk_core reset |
-| `make worst-paths` | the twenty worst setup and hold endpoints per clock on the routed database |
+| `make worst-paths` | the twenty worst setup (slow corner) and hold (fast corner) endpoints per clock on the routed database, one corner a session |
 | `make unit-size analyses` | synthesised size per unit, trunk wire, crossbar congestion and power per domain (doc/analyses.rst) |
 | `make model` | the two Murphi models (outside CI) |
 | `make picture` | the placed picture (doc/layout_placed.png) |
