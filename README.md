@@ -86,7 +86,7 @@ held-TXVECTOR reset run (both in CI), the hand-off views with their
 read-back (all 29 rows of `make views-check` pass on r12, with the port SDC
 now folded per corner), and the analyses of the trunk, the crossbar's
 congestion and the power per domain (doc/analyses.rst).
-In s12 these checks pass: design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, power, ir, corners, parasitics, slack, clocks, sdc, constrained, exceptions, goals and record, and electrical and drc apart from the three pending rows, which found nothing left to excuse and were removed; lock, frozen, antenna, rebuilt, levels and faults have nothing to judge (in the clone lock had no reference outside the repository to compare the locked limits with; `signoff lock` in the working copy passes).
+In s12 these checks pass: design, bench, coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings, placement, macros, grid, routing, lvs, power, ir, corners, parasitics, slack, clocks, sdc, constrained, exceptions, goals and record, and electrical and drc apart from the three pending rows, which found nothing left to excuse and were removed; lock, frozen, antenna, rebuilt, levels and faults have nothing to judge (in the clone lock had no reference outside the repository to compare the locked limits with; `signoff lock` in the working copy passes). In r13's signoff run, on the clean build, every one of the 28 checks with something to judge passes, with no pending row.
 
 Fixed since s11/r11, each at its cause (record r12_eco):
 
