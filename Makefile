@@ -291,6 +291,8 @@ gds:
 CTS_ODB := $(LAYOUT_RESULTS)/4_cts.odb
 CLOCK_ODB ?= $(CTS_ODB)
 CLOCK_SPEF ?=
+# 1 times a globally routed CLOCK_ODB on its routes.
+CLOCK_GLOBAL_ROUTE ?= 0
 CHECK_OPENROAD = openroad -exit -no_splash -threads 2
 
 .PHONY: flow-vars check-clock check-shares check-clock-skew check-gate-enable \
@@ -304,7 +306,7 @@ check-clock: check-clock-skew check-gate-enable
 check-shares: check-gated-share check-slvt-share
 
 check-clock-skew: flow-vars
-	. $(OBJECTS)/vars.sh && CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) scripts/clock_skew.tcl -log $(REPORTS)/clock_skew.log
+	. $(OBJECTS)/vars.sh && CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) CHECK_GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) $(CHECK_OPENROAD) scripts/clock_skew.tcl -log $(REPORTS)/clock_skew.log
 
 check-gate-enable: flow-vars
 	. $(OBJECTS)/vars.sh && CHECK_ODB=$(CLOCK_ODB) CHECK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) scripts/gate_enable.tcl -log $(REPORTS)/gate_enable.log
@@ -490,7 +492,7 @@ CONGESTION_PNG ?= doc/congestion.png
 # Supply of the kit's typical libraries, the corner of the power figures.
 ANALYSIS_SUPPLY ?= 0.70
 
-.PHONY: analyses analyses-rejects analysis-vars unit-size trunk-wire trunk-wire-rejects congestion \
+.PHONY: analyses analyses-rejects analysis-vars unit-size trunk-wire trunk-rc trunk-wire-rejects congestion \
 	workload-activity power power-rejects
 
 analyses: unit-size trunk-wire congestion power
@@ -515,8 +517,18 @@ trunk-wire:
 	ANALYSIS_ODB=$(ANALYSIS_RESULTS)/6_final.odb ANALYSIS_REPORT=$(ANALYSIS_OUT)/trunk_wire.txt ANALYSIS_RUN=$(ANALYSIS_RUN) \
 		$(ANALYSIS_OPENROAD) scripts/analysis/trunk_wire.tcl -log $(ANALYSIS_OUT)/trunk_wire.log
 
+# The trunk rule's wire as the kit's extraction rules price it, on a copy of
+# the placed database (flow/post_cts.tcl prices the trunk with it).
+trunk-rc:
+	mkdir -p $(ANALYSIS_OUT)
+	PROBE_ODB=$(ANALYSIS_RESULTS)/3_place.odb PROBE_DIR=$(ANALYSIS_OUT) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		$(ANALYSIS_OPENROAD) scripts/analysis/trunk_rc.tcl -log $(ANALYSIS_OUT)/trunk_rc.log
+	grep -E "^M[67] " $(ANALYSIS_OUT)/trunk_rc.log > $(ANALYSIS_OUT)/trunk_rc.txt
+	test "$$(wc -l < $(ANALYSIS_OUT)/trunk_rc.txt)" -eq 4
+
 # The corridor part must fail on a copy of the routed database with one M7
-# wire down the first corridor.
+# wire down the first corridor, and the trunk's share on a copy whose trunk
+# nets each run one M4 segment.
 trunk-wire-rejects:
 	mkdir -p $(ANALYSIS_HOME)/rejects
 	IN_ODB=$(ANALYSIS_RESULTS)/6_final.odb OUT_ODB=$(ANALYSIS_HOME)/rejects/corridor_probe.odb \
@@ -524,6 +536,11 @@ trunk-wire-rejects:
 	! ANALYSIS_ODB=$(ANALYSIS_HOME)/rejects/corridor_probe.odb ANALYSIS_REPORT=$(ANALYSIS_HOME)/rejects/trunk_wire.txt \
 		ANALYSIS_RUN=probe $(ANALYSIS_OPENROAD) scripts/analysis/trunk_wire.tcl > $(ANALYSIS_HOME)/rejects/trunk_wire.log
 	grep "^corridor 0 .* [1-9][0-9]* *0 *0 *0$$" $(ANALYSIS_HOME)/rejects/trunk_wire.txt
+	IN_ODB=$(ANALYSIS_RESULTS)/6_final.odb OUT_ODB=$(ANALYSIS_HOME)/rejects/trunk_probe.odb \
+		$(ANALYSIS_OPENROAD) tests/floorplan/trunk_probe.tcl
+	! ANALYSIS_ODB=$(ANALYSIS_HOME)/rejects/trunk_probe.odb ANALYSIS_REPORT=$(ANALYSIS_HOME)/rejects/trunk_share.txt \
+		ANALYSIS_RUN=probe $(ANALYSIS_OPENROAD) scripts/analysis/trunk_wire.tcl > $(ANALYSIS_HOME)/rejects/trunk_share.log
+	grep "^FAIL trunk: M6 and M7 carry 0.0%" $(ANALYSIS_HOME)/rejects/trunk_share.txt
 
 # Usage is counted from the run's own guides against the tracks that supply
 # wires, macros and blockages leave, and set beside the router's totals.

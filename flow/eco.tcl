@@ -21,6 +21,7 @@
 # of the run's files.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join $::env(FLOW_DIR) eco_wire.tcl]
+source [file join $::env(FLOW_DIR) trunk_route.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
@@ -161,10 +162,23 @@ proc clock_window {} {
   }
   return [list $low $high $late]
 }
+# The plan's window itself, 270 to 350 ps with at most 80 ps of skew, is
+# reported on each pass; on the routed pass, before any mend, it is the
+# tree's own result.
 proc eco_clock {label} {
   lassign [clock_window] low high late
   eco_note [format "%-8s clk_core sinks %.1f to %.1f ps at SS, %d later than %.1f ps" \
     $label $low $high [llength $late] $::clock_ceiling]
+  set outside 0
+  foreach pin [clock_sink_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && ($arrival < 270.0 || $arrival > 350.0)} {
+      incr outside
+    }
+  }
+  set skew [expr {$high - $low}]
+  eco_note [format "%-8s clock window %s: %d sinks outside 270 to 350 ps, skew %.1f ps (at most 80)" \
+    $label [expr {$outside == 0 && $skew <= 80.0 ? "met" : "missed"}] $outside $skew]
   return $late
 }
 set late_clock [eco_clock routed]
@@ -592,40 +606,7 @@ foreach inst [$block getInsts] {
 # r11's routed database, BUFx16f in place of the three BUFx12 below
 # g_lane0.u_icg on the path to clk_lane0_part1's late leaves timed the
 # latest pin at 340.7 ps against 356.2.
-set buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-proc stronger_buffer {inst} {
-  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
-    return NULL
-  }
-  set index [lsearch -exact $::buffer_ladder $size]
-  if {$index < 0} {
-    return NULL
-  }
-  foreach next [lrange $::buffer_ladder [expr {$index + 1}] end] {
-    set master [[ord::get_db] findMaster ${next}_ASAP7_75t_$vt]
-    if {$master ne "NULL"} {
-      return $master
-    }
-  }
-  return NULL
-}
-proc clock_path_buffers {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  set path {}
-  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    lappend path $inst
-    set iterm [$inst findITerm A]
-  }
-  return $path
-}
+source [file join $::env(FLOW_DIR) clock_window.tcl]
 set clock_resized {}
 set clock_steps 0
 while {[llength $late_clock] > 0 && $clock_steps < 20} {
@@ -911,12 +892,44 @@ proc lost_wires {} {
   return [lsort $lost]
 }
 set lost_before [lost_wires]
+# The trunk's guides as the flow's global route left them (on M6 and M7,
+# flow/trunk_route.tcl): the incremental route below would give a trunk net
+# that it takes up the block's usual ranges, so such a net gets its guides
+# back before the detailed router sees them.
+set trunk_guides [dict create]
+foreach net [tbr_trunk_nets] {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+  }
+  dict set trunk_guides [$net getName] $guides
+}
 global_route -end_incremental
 set lost_after [lost_wires]
 eco_note "nets without their wires before the incremental global route ends: [llength $lost_before], after it: [llength $lost_after]; routed again"
 eco_list net $lost_after
 foreach name $lost_after {
   dict set dirty $name 1
+}
+foreach net [tbr_trunk_nets] {
+  set name [$net getName]
+  if {![dict exists $dirty $name]} {
+    continue
+  }
+  if {[llength [dict get $trunk_guides $name]] == 0} {
+    eco_note "trunk net $name routed again on the incremental route's guides: the database kept none of its own"
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach saved [dict get $trunk_guides $name] {
+    lassign $saved layer via_layer x1 y1 x2 y2 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
+  eco_note "trunk net $name routed again on its guides from the flow's global route"
 }
 set hold [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) == 1}]
 if {$hold} {
@@ -997,6 +1010,17 @@ foreach net [signal_nets] {
   }
 }
 eco_note "other nets the router changed: [llength $rewired], left without wires: [llength $unwired]"
+# The clk_core trunk (flow/trunk_route.tcl) is meant to leave the stage as
+# routed: its nets among those routed again or changed are named here.
+set trunk_touched {}
+foreach net [tbr_trunk_nets] {
+  set name [$net getName]
+  if {[dict exists $dirty $name] || $name in $rewired || $name in $unwired} {
+    lappend trunk_touched $name
+  }
+}
+eco_note "trunk nets routed again or changed: [llength $trunk_touched] of [llength [tbr_trunk_nets]]"
+eco_list trunk $trunk_touched
 eco_list rewired $rewired
 eco_list unwired $unwired
 

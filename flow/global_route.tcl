@@ -44,7 +44,8 @@ foreach clone [$block getInsts] {
 # route), those nets had only M7 to run north and south, and M7 is blocked in
 # the corridors: after ten extra iterations 949 edges were still over, by up
 # to 197 tracks, every one on a clock net in or beside a corridor. So they
-# keep M4 to M7, where the tree's wires were estimated.
+# keep M4 to M7, where the tree's wires were estimated; the clk_core trunk
+# alone is then routed again on M6 and M7 (flow/trunk_route.tcl).
 # With the stock 0.25 on every layer, global routing used 44% of M2 and 35%
 # of M3 but 12% of M5 and 1% of M7, without overflow. M2 and M3 carry every
 # pin access, so more of their tracks are held back, which moves longer
@@ -53,7 +54,9 @@ foreach clone [$block getInsts] {
 # 14% of M5, and the first detailed-route pass took 51 minutes with 29,448
 # violations, 8,475 of them M2 end-of-line keep-outs; M2 and M3 now hold
 # back 0.50 and 0.40.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set ::tbr_signal_layers M2-M7
+set ::tbr_clock_layers M4-M7
+set_routing_layers -signal $::tbr_signal_layers -clock $::tbr_clock_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
@@ -72,3 +75,20 @@ foreach pattern $::env(DONT_USE_CELLS) {
   }
 }
 set ::env(DONT_USE_CELLS) [lsort -unique $barred]
+
+# TRUNK ROUTE
+# The stage's own global_route command is wrapped so that its full route
+# holds the clk_core trunk on M6 and M7 (flow/trunk_route.tcl); incremental
+# routes pass straight through and leave the trunk's nets as they are,
+# unless a repair touches one. The stage sources this hook once.
+source [file join $::env(FLOW_DIR) trunk_route.tcl]
+if {[info commands ::tbr_stock_global_route] eq ""} {
+  rename ::global_route ::tbr_stock_global_route
+  proc ::global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      ::tbr_stock_global_route {*}$args
+    } else {
+      tbr_route_with_trunk ::tbr_stock_global_route $args $::env(RESULTS_DIR)/trunk_route
+    }
+  }
+}

@@ -321,53 +321,81 @@ report_branches $branches "Late arrival at the slow corner, as built"
 # since it moves with it (run r07 overshot where both took a cell).
 #
 # TRUNK GAIN
-# The estimate prices every clock wire at M5's resistance, but the trunk
-# routes on M6 and M7 at three times the width. Routed and extracted, run
-# r09's registers came 13.6 to 45.2 ps earlier than this estimate, by branch
-# (most of it, 11 to 43 ps, already at the branch buffer), and 1,364 of them
-# fell under the 270 ps floor. Neither one wire model for the whole tree nor
-# the global router's parasitics (which also take the single width) matched
-# the routed trunk better than to 9 ps a branch. The gain grows with the
-# trunk's length from the clk_core pin to the branch buffer: over r09's 28
-# branches, 7.4 ps plus 0.124 ps a micron, within 6.4 ps (standard
-# deviation) and 11.7 ps at worst. Floor and ceiling are set on the expected
-# routed arrival, the estimate less that gain: 290 and 335 ps, 20 and 15 ps
-# inside the plan's 270 to 350 ps window, or the latest register if later.
-proc trunk_length {net} {
+# The estimate prices every clock wire at M5's resistance and single width,
+# but the trunk routes on M6 and M7 at three times the width
+# (flow/trunk_route.tcl). Floor and ceiling are therefore set on the
+# expected routed arrival: the estimate less each branch's trunk gain, the
+# difference between two late arrivals at the pin where the trunk ends for
+# that branch (its gate's or clone's CLK pin, or its ungated buffer's input),
+# one with the clock wires at M5 and one with them at the trunk's own
+# layers. Up to that pin only the trunk's wires count. The trunk's layers
+# are priced at the mean of the platform's M6 and M7 values. The rule's
+# triple width gains no resistance: extracted with the kit's rules, a
+# 100 um wire at the trunk rule reads 1,189 ohm on M6 and 1,252 ohm on M7,
+# as at minimum width (1,188 and 1,251 ohm; scripts/analysis/trunk_rc.tcl),
+# since the rules hold one width a layer. Floor and ceiling are 290 and 335 ps, 20 and
+# 15 ps inside the plan's 270 to 350 ps window, or the latest register if
+# later. Run r09 fitted the gain of a trunk that ran partly on M4 and M5
+# (7.4 ps plus 0.124 ps a micron); the trunk now keeps to M6 and M7, so the
+# gain is computed from those layers instead.
+source [file join $::env(FLOW_DIR) trunk_route.tcl]
+set ::trunk_net_names {}
+foreach net [tbr_trunk_nets] {
+  lappend ::trunk_net_names [$net getName]
+}
+set trunk_resistance [expr {(1.18619E-02 + 1.25311E-02) / 2.0}]
+set trunk_capacitance [expr {(1.76146E-01 + 1.47030E-01) / 2.0}]
+
+proc trunk_end {net} {
   set inst [[$net getFirstOutput] getInst]
-  set length 0
   while {1} {
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
       set input [$inst findITerm CLK]
     }
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      break
+      error "trunk gain: no clock input on [$inst getName]"
     }
     set up [$input getNet]
-    lassign [$inst getLocation] x y
+    if {[$up getName] in $::trunk_net_names} {
+      return [clock_pin_name $input]
+    }
     set driver [$up getFirstOutput]
     if {$driver eq "NULL"} {
-      foreach bterm [$up getBTerms] {
-        set box [$bterm getBBox]
-        set length [expr {$length + abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-      }
-      break
+      error "trunk gain: [$up getName] has no driver and is not a trunk net"
     }
     set inst [$driver getInst]
-    lassign [$inst getLocation] up_x up_y
-    set length [expr {$length + abs($up_x - $x) + abs($up_y - $y)}]
   }
-  return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-set ::branch_gains [dict create]
-proc branch_gain {name} {
-  if {![dict exists $::branch_gains $name]} {
-    set length [trunk_length [[ord::get_db_block] findNet $name]]
-    dict set ::branch_gains $name [expr {7.4 + 0.124 * $length}]
-    puts [format "Trunk gain: %s, %.1f um of trunk, %.1f ps" $name $length [dict get $::branch_gains $name]]
+proc trunk_end_arrivals {pins} {
+  set arrivals [dict create]
+  foreach pin $pins {
+    dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
   }
+  return $arrivals
+}
+
+set ::branch_end [dict create]
+foreach net $branches {
+  dict set ::branch_end [$net getName] [trunk_end $net]
+}
+set trunk_ends [lsort -unique [dict values $::branch_end]]
+set estimated_ends [trunk_end_arrivals $trunk_ends]
+set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
+estimate_parasitics -placement
+set upper_ends [trunk_end_arrivals $trunk_ends]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::branch_gains [dict create]
+foreach net $branches {
+  set end [dict get $::branch_end [$net getName]]
+  set gain [expr {[dict get $estimated_ends $end] - [dict get $upper_ends $end]}]
+  dict set ::branch_gains [$net getName] $gain
+  puts [format "Trunk gain: %s, trunk ends at %s: %.1f ps estimated, %.1f ps on M6 and M7, gain %.1f ps" \
+    [$net getName] $end [dict get $estimated_ends $end] [dict get $upper_ends $end] $gain]
+}
+proc branch_gain {name} {
   return [dict get $::branch_gains $name]
 }
 

@@ -176,6 +176,15 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef -corner $corner $::env(CHECK_SPEF)
   }
   puts "parasitics $::env(CHECK_SPEF)"
+} elseif {[info exists ::env(CHECK_GLOBAL_ROUTE)] && $::env(CHECK_GLOBAL_ROUTE) eq "1"} {
+  # A globally routed database is timed on its routes, each wire at its
+  # layer's resistance and single width.
+  if {![grt::have_routes]} {
+    row 0 "parasitics" "CHECK_GLOBAL_ROUTE=1 but $::env(CHECK_ODB) holds no global route"
+    finish
+  }
+  estimate_parasitics -global_routing
+  puts "parasitics estimated from the global route"
 } else {
   # Clock nets route on M4 to M7, so their wires are estimated at M5's
   # resistance rather than the platform's default for clocks.

@@ -8,33 +8,39 @@ set dbu [$block getDbUnitsPerMicron]
 set layers {M2 M3 M4 M5 M6 M7}
 
 # TRUNK NETS
-# The trunk, its taps and the gate outputs are the nets that the clock hook
-# put under the clock_trunk rule, together with any net that a repair split
-# off one of them and that kept the rule.
+# The trunk is defined once, in flow/trunk_route.tcl: the clk_core net, the
+# trunk net from the root buffer to every branch buffer, and each branch
+# buffer's tap net down to its gate's or clone's CLK pin and its ungated
+# buffer's input. The gate outputs, which carry the clock_trunk rule too but
+# belong to the regional trees, are reported beside it, with any other net
+# under that rule.
+source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow trunk_route.tcl]
 set groups {entry trunk taps gates other}
+set trunk_groups {entry trunk taps}
 set members [dict create]
 foreach group $groups {
   dict set members $group {}
 }
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
-    continue
-  }
+set trunk_names {}
+foreach net [tbr_trunk_nets] {
   set name [$net getName]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[[$iterm getInst] getMaster] getName]
-    }
-  }
+  lappend trunk_names $name
   if {$name eq "clk_core"} {
     dict lappend members entry $name
-  } elseif {$name eq "clk_trunk"} {
+  } elseif {[[[$net getFirstOutput] getInst] getName] eq "clk_trunk_root"} {
     dict lappend members trunk $name
-  } elseif {[string match clk_tap_* $name]} {
+  } else {
     dict lappend members taps $name
-  } elseif {[string match ICG* $driver]} {
+  }
+}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  set name [$net getName]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || $name in $trunk_names} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
     dict lappend members gates $name
   } else {
     dict lappend members other $name
@@ -42,7 +48,7 @@ foreach net [$block getNets] {
 }
 set trunk_nets [concat {*}[dict values $members]]
 if {[llength [dict get $members trunk]] == 0 || [llength [dict get $members taps]] == 0} {
-  puts "ERROR no clock_trunk nets in $odb_file"
+  puts "ERROR no trunk nets in $odb_file"
   exit 1
 }
 
@@ -117,8 +123,22 @@ foreach key [concat $layers total] {
   append row [format " %9.1f" [dict get $all_sum $key]]
 }
 say "$row [format %6d [dict get $all_sum vias]]"
+# The trunk's share on M6 and M7 is the plan's figure: at least 90%.
+set trunk_total 0.0
+set trunk_upper 0.0
+foreach group $trunk_groups {
+  foreach name [dict get $members $group] {
+    set trunk_total [expr {$trunk_total + [dict get $lengths $name total_wl]}]
+    set trunk_upper [expr {$trunk_upper + [dict get $lengths $name M6_wl] + [dict get $lengths $name M7_wl]}]
+  }
+}
 set upper [expr {[dict get $all_sum M6] + [dict get $all_sum M7]}]
-say [format "M6 and M7 carry %.1f%% of the trunk wire." [expr {100.0 * $upper / [dict get $all_sum total]}]]
+set trunk_share [expr {$trunk_total > 0 ? 100.0 * $trunk_upper / $trunk_total : 0.0}]
+set trunk_ok [expr {$trunk_share >= 90.0}]
+say [format "%s trunk: M6 and M7 carry %.1f%% of the trunk's %.1f um (entry, trunk and taps; at least 90%%)." \
+  [expr {$trunk_ok ? "PASS" : "FAIL"}] $trunk_share $trunk_total]
+say [format "With the gate outputs and other nets under the rule, M6 and M7 carry %.1f%% of %.1f um." \
+  [expr {100.0 * $upper / [dict get $all_sum total]}] [dict get $all_sum total]]
 if {[llength [dict get $members other]] > 0} {
   say "other: [dict get $members other]"
 }
@@ -266,5 +286,6 @@ say [format "The corridors cover %.1f%% of the core width and hold %d shapes of 
   [expr {100.0 * $covered / [$core dx]}] $inside]
 close $out
 
-# Any block metal inside a corridor fails the run.
-exit [expr {$inside > 0}]
+# Any block metal inside a corridor fails the run, and so does a trunk under
+# 90% on M6 and M7.
+exit [expr {$inside > 0 || !$trunk_ok}]
