@@ -21,7 +21,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 SIGNOFF = signoff run signoff/tbr.toml -j $(NUM_CORES)
 
-.PHONY: picture-routed synth floorplan place flow-ci check-floorplan check-floorplan-rejects check-corridors-rejects model bench function early ci picture four-state four-state-rejects scan-shift scan-shift-rejects
+.PHONY: picture-routed picture-trunk synth floorplan place flow-ci check-floorplan check-floorplan-rejects check-corridors-rejects model bench function early ci picture four-state four-state-rejects scan-shift scan-shift-rejects
 
 # FLOW
 synth:
@@ -218,6 +218,14 @@ picture:
 # down.
 picture-routed:
 	convert $(LAYOUT_HOME)/reports/asap7/tbr_top/base/final_routing.webp.png -resize 1000x -colors 32 doc/layout_routed.png
+
+# The routed clk_core trunk by layer (scripts/trunk_dump.tcl, then
+# scripts/trunk_picture.py): M6 green, M7 red, M4 and M5 blue, M2 and M3 grey.
+TRUNK_PICTURE_ODB ?= $(LAYOUT_HOME)/results/asap7/tbr_top/base/6_final.odb
+picture-trunk:
+	mkdir -p build/picture
+	TRUNK_ODB=$(TRUNK_PICTURE_ODB) TRUNK_DUMP=build/picture/trunk.txt openroad -exit -no_splash scripts/trunk_dump.tcl
+	$(PYTHON_EXE) scripts/trunk_picture.py build/picture/trunk.txt doc/trunk_routed.png
 
 # CLOCK TREE AND ROUTING
 # These stages run in a work folder of their own, so that the placed database
