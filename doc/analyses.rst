@@ -63,6 +63,19 @@ ANALYSIS_RUN=r12`` reads 1,959.6 um in all, 136.7 um of the trunk on M5,
 234.7 um of the taps on M6 and 14.0% on M6 and M7, with no block metal on M7
 in the corridors (record r12_eco).
 
+The script now takes the trunk from flow/trunk_route.tcl (clk_core, the
+trunk net and the taps, down to each gate's or clone's CLK pin and each
+ungated buffer's input) and counts the gate outputs and other nets under
+the rule beside it. It fails when M6 and M7 carry less than 90% of the
+trunk's wire, and ``make trunk-wire-rejects`` shows it failing on a copy
+whose trunk nets each run one M4 segment. Main routes the trunk alone on
+M6 and M7 first (flow/trunk_route.tcl). On run r16's routed database
+(5_3_fillcell.odb, commit b519f95; record r16_trunk_clean_build) M6 and M7
+carry 97.6% of the trunk's 614.5 um: clk_core 28.1 of 28.4 um, the trunk
+net 137.2 um on M7, the taps 423.9 um on M6 and 9.0 um on M7 of 443.8 um,
+the rest pin access. The gate outputs stay on M4 and M5 as planned, and the
+corridors hold no block metal. That layout is not signed off.
+
 The same script counts block metal on M7 in each corridor, taking the
 corridors from the M7 blockages in the database: routed wires and vias of
 signal and clock nets, supply wires and vias, pins and macro obstructions.

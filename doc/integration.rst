@@ -531,7 +531,10 @@ r11's slew pins, its V1.S.2 marker, its clock window overrun and the output
 hold of the SDC folded at SS are closed (record r12_eco).
 
 * Trunk layers (r12): M6 and M7 carry 14.0% of the trunk's wire rather than
-  all of it as planned, and the trunk itself runs on M5. The global router
+  all of it as planned, and the trunk itself runs on M5. Main after release
+  1.0 routes the trunk alone on M6 and M7 (97.6% of its 614.5 um in run
+  r16), but that layout has not been signed off, and the tables above stay
+  r12's until it is. The global router
   offers no layer range for a single net, and holding every non-leaf clock
   net to M6 and M7 overflowed the corridors in run r07a. The tree's padding
   counts on a gain of the routed trunk over its estimate; on r11 one branch

@@ -284,9 +284,9 @@ After the tree the estimate was later (370.5 ps): it reads the trunk at M5's
 resistance and single width, where the routed trunk runs partly on M6 and M7
 at double width, and the padding overshot on leaves that sit below other
 leaves (record r07_routed). The gate enables have at least 179.9 ps of slack
-(``g_lane1`` hold at FF, routed). The trunk routes on M4 to M7: holding it to
-M6 and M7 in global route left it only M7 north and south, which the
-corridors block (run r07a).
+(``g_lane1`` hold at FF, routed). Until release 1.1 the trunk routed on M4
+to M7: holding every non-leaf clock net to M6 and M7 in global route left
+them only M7 north and south, which the corridors block (run r07a).
 
 Run r09 rebuilt the tree on a new placement. A part of a region more than
 150 um from its gate now gets a clone of the gate beside it, on a trunk
@@ -298,6 +298,26 @@ M6 and M7 three times. After the tree the estimate spanned 292.0 to 344.1 ps
 earlier, 254.0 to 306.1 ps, so insertion and skew meet their targets and
 1,364 of 10,126 sinks miss the 270 ps floor. The padding's floor therefore
 has to allow for the routed trunk rather than the estimate's M5 wires.
+
+From release 1.1 the trunk keeps to M6 and M7 (run r15). The global router
+fixes a net's layer range when it first takes the net up, and its clock
+range would hold the regional trees' upper levels as well, so the trunk's
+ten nets (clk_core, ``clk_trunk`` and the ``clk_tap_*`` branches, down to
+each gate's or clone's CLK pin and each ungated buffer's input) are routed
+alone first with both ranges set to M6 and M7, and their segments stand in
+the design's global route in place of the ones that the usual ranges give
+them (flow/trunk_route.tcl). The spine then runs on M7 in the channel
+between corridors 2 and 3 and the branches on M6; only the via stacks at
+each pin reach below. The padding's trunk gain is computed from the trunk's
+own layers, at the resistance that the extraction gives them (the trunk
+rule's triple width gains none there), rather than fitted to r09's trunk.
+What the placement estimate still misses lies below the gates: in r15
+g_lane0's gate net ran 309 um on M4 and M5 to five part roots and one
+level-1 net 135 um, and that region reached 376.4 ps on the global route.
+A clock window step at global route (flow/grt_clock_window.tcl) therefore
+times the window on the global route, with the trunk at the extraction's
+width, and gives the buffers on the latest path the next drive strength
+before detailed routing, which brought it to 344.0 ps in r15.
 
 Each gate's enable comes straight from a register placed beside the gate. That
 register is a sink at about 315 ps while the gate's clock pin sees about 150 ps,

@@ -159,3 +159,55 @@ power ran on r12 and pass or agree (record r12_eco, doc/analyses.rst), and
 the SPEF, so the port budgets' reference registers were chosen on wires of
 no load and the worst hold endpoint read +4.2 ps where signoff reads +9.3
 ps; it now agrees with signoff.
+
+Toward release 1.1
+==================
+
+Release 1.1 is to carry the clk_core trunk on M6 and M7 as the plan draws it,
+with the clock window met by the tree itself. It is not released: its clean
+build did not reach the signoff run. What changed on main from 1.0, each for
+a cause recorded in runs r15 and r16:
+
+* The trunk's ten nets (clk_core, ``clk_trunk`` and the ``clk_tap_*``
+  branches to each gate's or clone's CLK pin and each ungated buffer's
+  input) are routed alone first with both layer ranges on M6 and M7, and
+  their segments stand in the design's global route (flow/trunk_route.tcl).
+  The global router fixes a net's layer range when it first takes the net
+  up, so routing the trunk again afterwards kept it on M4 and M5 (r15).
+* The tree's trunk gain is computed from the trunk's own layers at the
+  extraction's resistance (the trunk rule's triple width gains none in
+  extraction; ``make trunk-rc``), not fitted to r09's trunk.
+* A clock window step at global route (flow/grt_clock_window.tcl) resizes
+  the buffers on the latest path before detailed routing.
+* The ECO stage keeps a rerouted trunk net on the trunk's own guides and
+  names every trunk net that it routes again or that its router changes.
+* ``make trunk-wire`` judges the trunk's share on M6 and M7 (at least 90%)
+  and has a reject probe; ``make picture-trunk`` draws it.
+* flow/eco_markers.txt no longer lists r11's V1.S.2 marker, which r16's
+  layout does not have and on which its ECO stage stopped.
+
+Before and after, as far as r16 reached (release 1.0 from r12 and s12,
+r16 at commit b519f95):
+
+============================== ============================ ==============================
+figure                         1.0 (r12)                    r16 (b519f95)
+============================== ============================ ==============================
+trunk on M6 and M7             14.0% of 1,959.6 um under    97.6% of the trunk's 614.5 um
+                               the rule (trunk net on M5)   (trunk net 137.2 um on M7)
+gate outputs                   on M4 and M5                 on M4 and M5 (1,053.1 um)
+detailed route                 0 markers, 7 passes          0 markers, 8 passes, 1 h 27 min
+window before any mend (SPEF)  r11: up to 356.2 ps, 127     262.3 to 315.0 ps, 266 sinks
+                               sinks late                   under 270 ps, skew 52.8 ps
+window after the ECO stage     279.8 to 329.9 ps            not reached
+setup at SS, routed            +18.3 ps before the ECO,     -12.5 ps before the ECO, +17.4
+                               +18.5 ps signed off          ps after its swaps
+slew pins before the ECO       12 (net10817)                19 (net10817)
+nets the ECO stage touched     8 routed, 152 others moved   none before it stopped
+wire length, power, signoff    670,040 um, 62.814 mW, PASS  not reached
+============================== ============================ ==============================
+
+Open before 1.1: a clean build of main through the signoff run and
+``--release``; the window's floor (the extracted tree came out 20 to 29 ps
+earlier than the estimates that the padding and the window step use, so
+both need a calibration against the extraction and the global route needs
+a floor step beside its ceiling step).

@@ -26,6 +26,8 @@ r11   fefa6c2    GDS            +18.3 ps     0            +6.7 ps 0          0  
 r12   510b651    GDS (ECO)      +18.5 ps     0            +9.1 ps 0          0     12,631       84,175
 r13   7ff7b86    GDS (clean)    +18.5 ps     0            +9.1 ps 0          0     12,631       84,175
 r14   0aac76a+   GDS (ECO hold) +18.5 ps     0            +7.2 ps --         9     12,631       84,175
+r15   b519f95-   global route   +18.5 ps GR  0            +19.9 ps 0         --    --           84,175
+r16   b519f95    ECO (stopped)  -12.5 ps     --           +11.8 ps 0         0     --           84,175
 ===== ========== ============== ============ ============ ======= ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -103,3 +105,18 @@ r14   0aac76a+   GDS (ECO hold) +18.5 ps     0            +7.2 ps --         9  
   (record r14_held_eco). WNS, TNS and hold are the signoff slack check's
   at SS and FF; DRC counts the nine corner-spacing markers of signoff's
   routing check, which also found one net on M8. Not a release.
+* r15: the working copy's tree and global route with the clk_core trunk
+  held to M6 and M7, the code of b519f95 as it was written (record
+  r15_trunk_layers). Three ways of holding the trunk were weighed; routed
+  alone first with its segments kept, the trunk has 98.4% of its global
+  route on M6 and M7. WNS and hold are the global route's. The clock window
+  at global route reached 376.4 ps on g_lane0, 344.0 ps after the window
+  step.
+* r16: ``make signoff NUM_CORES=12`` in a clean clone of b519f95, 16:15 to
+  19:05 UTC, exit 2 (record r16_trunk_clean_build): detailed route ended
+  with no marker, the routed trunk has 97.6% of its 614.5 um on M6 and M7,
+  and the ECO stage stopped on r11's listed V1.S.2 marker, which the new
+  layout no longer has. WNS and hold are the ECO stage's report pass on
+  the extracted SPEF (setup +17.4 ps after its two swaps); the clock window
+  there was 262.3 to 315.0 ps, early by up to 7.7 ps on 266 sinks. Not a
+  release.

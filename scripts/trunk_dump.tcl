@@ -39,15 +39,19 @@ foreach net [tbr_trunk_nets] {
     puts "ERROR trunk net [$net getName] has no wire"
     exit 1
   }
-  set iterator [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
   $iterator begin $wire
-  while {[$iterator next $shape]} {
-    if {[$shape isVia]} {
-      continue
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      puts $out "[[$shape getTechLayer] getName] [$net getName] [box_um $shape]"
+      incr shapes
     }
-    puts $out "[[$shape getTechLayer] getName] [$net getName] [box_um $shape]"
-    incr shapes
   }
 }
 close $out
