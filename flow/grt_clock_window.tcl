@@ -15,14 +15,22 @@
 #     latest pin's path takes its next drive strength (see below and
 #     flow/clock_window.tcl);
 #   - the resized buffers are legalised with every other cell fixed, and
-#     the nets of those that moved are routed again. Timing is not repaired
+#     the nets of those that moved are routed again;
+#   - a leaf buffer whose earliest register is under the floor gets a delay
+#     cell ahead of it (FLOOR, below). Timing is not repaired
 #     here (repair_timing after the step stopped with EST-0104, inconsistent
 #     parasitics state, in a session of its own on r15's global route); the
 #     ECO stage repairs what is left on the extracted parasitics.
-# Ceiling and floor stand 12 ps inside the plan's 270 to 350 ps window.
+# The window is read with the clock calibration's scaled wire values
+# (flow/clock_calibration.tcl); the setup and hold figures on its lines are
+# read with them too, signal nets included, so they are a little hopeful.
+# On r16, extracted less calibrated arrival ran from -8.0 to +15.0 ps per
+# sink, so the ceiling stands 18 ps and the floor 10 ps inside the plan's
+# 270 to 350 ps window.
 source [file join $::env(FLOW_DIR) clock_window.tcl]
-set ::grt_window_ceiling 338.0
-set ::grt_window_floor 282.0
+source [file join $::env(FLOW_DIR) clock_calibration.tcl]
+set ::grt_window_ceiling 332.0
+set ::grt_window_floor 280.0
 set ::grt_window_report $::env(REPORTS_DIR)/5_1_grt_clock_window.rpt
 set ::grt_window_out [open $::grt_window_report w]
 proc grt_window_note {text} {
@@ -43,7 +51,9 @@ proc grt_window_estimate {} {
   foreach entry $::grt_rule_nets {
     [lindex $entry 0] setNonDefaultRule NULL
   }
+  clock_layers_scaled 1
   estimate_parasitics -global_routing
+  clock_layers_scaled 0
   foreach entry $::grt_rule_nets {
     [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
   }
@@ -67,8 +77,15 @@ proc grt_window {} {
 }
 proc grt_window_line {label} {
   lassign [grt_window] low high late
-  grt_window_note [format "%-10s clk_core sinks %.1f to %.1f ps at SS, skew %.1f ps, %d later than %.1f ps; setup %.1f ps, hold %.1f ps" \
-    $label $low $high [expr {$high - $low}] [llength $late] $::grt_window_ceiling [worst_slack -max] [worst_slack -min]]
+  set early 0
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival < $::grt_window_floor} {
+      incr early
+    }
+  }
+  grt_window_note [format "%-10s clk_core sinks %.1f to %.1f ps at SS (calibrated), skew %.1f ps, %d later than %.1f ps, %d earlier than %.1f ps; setup %.1f ps, hold %.1f ps" \
+    $label $low $high [expr {$high - $low}] [llength $late] $::grt_window_ceiling $early $::grt_window_floor [worst_slack -max] [worst_slack -min]]
   return $late
 }
 
@@ -163,6 +180,96 @@ if {[llength $resized] > 0} {
   set late [grt_window_line "legalised"]
 }
 grt_window_note "buffers resized: [llength $resized]"
+
+# FLOOR
+# A leaf buffer whose earliest register is under the floor gets a BUFx2
+# ahead of it, as the tree's padding does (flow/post_cts.tcl), while its
+# latest register stays 8 ps or more under the ceiling; a round adds at most
+# one cell a leaf, and the window is estimated again after each round. The
+# cells stand at their leaves and are legalised with every other cell
+# fixed, and their nets are routed in the same incremental global route.
+# A leaf on a trunk net (an ungated tap's buffer) is left alone, so the
+# trunk keeps its route.
+proc grt_window_leaves {} {
+  set trunk_names {}
+  foreach net [tbr_trunk_nets] {
+    lappend trunk_names [$net getName]
+  }
+  set leaves [dict create]
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]] ||
+        [[[$leaf findITerm A] getNet] getName] in $trunk_names} {
+      continue
+    }
+    set name [$leaf getName]
+    if {[dict exists $leaves $name]} {
+      lassign [dict get $leaves $name] low high
+      dict set leaves $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+    } else {
+      dict set leaves $name [list $arrival $arrival]
+    }
+  }
+  return $leaves
+}
+set pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set floor_pads {}
+global_route -start_incremental
+for {set round 0} {$round < 6} {incr round} {
+  set padded 0
+  dict for {name range} [grt_window_leaves] {
+    lassign $range low high
+    if {$low >= $::grt_window_floor || $high > $::grt_window_ceiling - 8.0} {
+      continue
+    }
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    set pad_name clk_gpad_[expr {[llength $floor_pads] + 1}]
+    set pad [odb::dbInst_create $block $pad_cell $pad_name]
+    $pad setLocation {*}[$leaf getLocation]
+    $pad setPlacementStatus PLACED
+    set pad_net [odb::dbNet_create $block $pad_name]
+    $pad_net setSigType CLOCK
+    $input connect $pad_net
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    lappend floor_pads $pad_name
+    incr padded
+  }
+  if {$padded == 0} {
+    break
+  }
+  global_connect
+  grt_window_estimate
+  grt_window_line "floor [expr {$round + 1}]"
+}
+if {[llength $floor_pads] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $floor_pads} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+grt_window_estimate
+grt_window_line "padded"
+grt_window_note "delay cells added: [llength $floor_pads]"
 close $::grt_window_out
 # The stage's own parasitics, with the rule's width, for the reports below.
 estimate_parasitics -global_routing

@@ -333,9 +333,12 @@ report_branches $branches "Late arrival at the slow corner, as built"
 # triple width gains no resistance: extracted with the kit's rules, a
 # 100 um wire at the trunk rule reads 1,189 ohm on M6 and 1,252 ohm on M7,
 # as at minimum width (1,188 and 1,251 ohm; scripts/analysis/trunk_rc.tcl),
-# since the rules hold one width a layer. Floor and ceiling are 290 and 335 ps, 20 and
-# 15 ps inside the plan's 270 to 350 ps window, or the latest register if
-# later. Run r09 fitted the gain of a trunk that ran partly on M4 and M5
+# since the rules hold one width a layer. Floor and ceiling are 293 and
+# 338 ps, 23 and 12 ps inside the plan's 270 to 350 ps window, or the latest
+# register if later: a leaf within 8 ps of the floor takes no cell, and on
+# run r17 the global route's calibrated estimate put the regions 7 ps
+# earlier to 9 ps later than the tree expected (region means), the earliest
+# sinks 11 ps earlier. Run r09 fitted the gain of a trunk that ran partly on M4 and M5
 # (7.4 ps plus 0.124 ps a micron); the trunk now keeps to M6 and M7, so the
 # gain is computed from those layers instead.
 source [file join $::env(FLOW_DIR) trunk_route.tcl]
@@ -387,14 +390,32 @@ estimate_parasitics -placement
 set upper_ends [trunk_end_arrivals $trunk_ends]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# CALIBRATED BELOW THE GATES
+# Below the trunk's end, the clock wires are priced at M5 with the clock
+# calibration's factors (flow/clock_calibration.tcl): on run r16 the
+# unscaled estimate there came 3 to 17 ps later than extraction (region
+# means), which left the routed window 20 ps earlier than the tree expected
+# at both ends (262.3 to 315.0 ps against 282.3 to 335.1). Each branch's
+# offset is the scaled estimate's arrival at its trunk end less the
+# expected routed arrival there (the unscaled estimate less the trunk
+# gain); a leaf's expected routed arrival is its scaled estimate less its
+# branch's offset.
+source [file join $::env(FLOW_DIR) clock_calibration.tcl]
+clock_wire_model M5 1
+estimate_parasitics -placement
+set scaled_ends [trunk_end_arrivals $trunk_ends]
 set ::branch_gains [dict create]
 foreach net $branches {
   set end [dict get $::branch_end [$net getName]]
   set gain [expr {[dict get $estimated_ends $end] - [dict get $upper_ends $end]}]
-  dict set ::branch_gains [$net getName] $gain
-  puts [format "Trunk gain: %s, trunk ends at %s: %.1f ps estimated, %.1f ps on M6 and M7, gain %.1f ps" \
-    [$net getName] $end [dict get $estimated_ends $end] [dict get $upper_ends $end] $gain]
+  set expected_end [expr {[dict get $estimated_ends $end] - $gain}]
+  set offset [expr {[dict get $scaled_ends $end] - $expected_end}]
+  dict set ::branch_gains [$net getName] $offset
+  puts [format "Trunk gain: %s, trunk ends at %s: %.1f ps estimated, %.1f ps on M6 and M7, gain %.1f ps; calibrated below, %.1f ps scaled, offset %.1f ps" \
+    [$net getName] $end [dict get $estimated_ends $end] [dict get $upper_ends $end] $gain \
+    [dict get $scaled_ends $end] $offset]
 }
+# what the scaled estimate's arrival exceeds the expected routed arrival by
 proc branch_gain {name} {
   return [dict get $::branch_gains $name]
 }
@@ -430,7 +451,7 @@ set latest 0.0
 foreach leaf $leaves {
   set latest [expr {max($latest, [lindex [leaf_arrivals $leaf] 1])}]
 }
-set ceiling [expr {max(335.0, $latest)}]
+set ceiling [expr {max(338.0, $latest)}]
 set floor [expr {$ceiling - 45.0}]
 puts [format "Leaf padding: expected routed floor %.1f ps, ceiling %.1f ps" $floor $ceiling]
 set fine_cell [$db findMaster BUFx2_ASAP7_75t_L]
@@ -473,7 +494,11 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 puts "Leaf padding: $pads delay cells ahead of [llength $leaves] leaves"
-report_branches $branches "Late arrival at the slow corner, after padding with $pads cells" 1
+report_branches $branches "Late arrival at the slow corner, after padding with $pads cells (clock wires scaled as calibrated)" 1
+# timing repair and the reports below keep the platform's clock wire model
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_branches $branches "Late arrival at the slow corner, after padding with $pads cells (platform's clock wire model)"
 report_clock_latency -clocks {clk_phy clk_fab clk_ring} -digits 1 >> $::env(REPORTS_DIR)/4_clock_branches.rpt
 
 # HOLD CELLS
