@@ -319,6 +319,23 @@ times the window on the global route, with the trunk at the extraction's
 width, and gives the buffers on the latest path the next drive strength
 before detailed routing, which brought it to 344.0 ps in r15.
 
+Routed and extracted (r16), that tree came out 20 ps earlier than the
+padding expected and 20 to 29 ps earlier than the global route's estimate,
+with 266 sinks under 270 ps. The difference lay below the gates: the
+platform's layer values were fitted on signal nets at minimum spacing,
+and the tree's nets, at double spacing, extracted at 0.70 to 0.83 of the
+estimated capacitance and 0.81 to 0.91 of the resistance. The padding and
+the window step therefore read the clock wires at 0.83 of the platform's
+resistance and 0.80 of its capacitance (flow/clock_calibration.tcl), which
+put r16's global-route estimate within -8.0 to +15.0 ps of its extraction
+at every sink, against -36.1 to -7.9 ps before (record r17). The padding
+aims at 293 to 338 ps on that estimate. The global route then settles the
+window, since its detours move regions by up to 9 ps and single sinks by
+up to 27 ps against the tree's estimate: the step resizes buffers on the
+latest path above 332 ps and puts a BUFx2 ahead of each leaf whose earliest
+register is under 280 ps, then legalises the new cells and routes their
+nets incrementally (r17b: 267.5 to 278.7 ps at the floor, 95 cells).
+
 Each gate's enable comes straight from a register placed beside the gate. That
 register is a sink at about 315 ps while the gate's clock pin sees about 150 ps,
 so setup has about 1,000 - 30 - 165 - 50 = 755 ps, and hold is safe because the

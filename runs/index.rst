@@ -28,6 +28,8 @@ r13   7ff7b86    GDS (clean)    +18.5 ps     0            +9.1 ps 0          0  
 r14   0aac76a+   GDS (ECO hold) +18.5 ps     0            +7.2 ps --         9     12,631       84,175
 r15   b519f95-   global route   +18.5 ps GR  0            +19.9 ps 0         --    --           84,175
 r16   b519f95    ECO (stopped)  -12.5 ps     --           +11.8 ps 0         0     --           84,175
+r17a  92d5420-   global route   +15.7 ps GR  0            +20.0 ps 0         --    --           84,175
+r17b  92d5420-   global route   -1.8 ps GR   --           +9.9 ps 0          --    --           84,175
 ===== ========== ============== ============ ============ ======= ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -120,3 +122,11 @@ r16   b519f95    ECO (stopped)  -12.5 ps     --           +11.8 ps 0         0  
   the extracted SPEF (setup +17.4 ps after its two swaps); the clock window
   there was 262.3 to 315.0 ps, early by up to 7.7 ps on 266 sinks. Not a
   release.
+* r17a, r17b: r16's placement through the tree and global route with the
+  clock estimates calibrated against r16's extraction (record
+  r17_clock_calibration), at 8 threads in the working copy. r17a: padding
+  at a floor of 285 and a ceiling of 330 ps, no floor step; the global
+  route's calibrated window 267.5 to 328.8 ps. r17b: the floor step on
+  r17a's tree, 95 delay cells, 278.7 to 328.8 ps. WNS and hold are the
+  global route's with the platform's wire values. The commit's floor and
+  ceiling (293 and 338 ps) were first run in r18.
