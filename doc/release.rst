@@ -206,8 +206,44 @@ nets the ECO stage touched     8 routed, 152 others moved   none before it stopp
 wire length, power, signoff    670,040 um, 62.814 mW, PASS  not reached
 ============================== ============================ ==============================
 
-Open before 1.1: a clean build of main through the signoff run and
-``--release``; the window's floor (the extracted tree came out 20 to 29 ps
-earlier than the estimates that the padding and the window step use, so
-both need a calibration against the extraction and the global route needs
-a floor step beside its ceiling step).
+After r16, the window by construction (commit 92d5420, records r17 and
+r18):
+
+* The padding and the global route's window step read the clock wires at
+  0.83 of the platform's resistance and 0.80 of its capacitance
+  (flow/clock_calibration.tcl). The platform's layer values were fitted on
+  signal nets at minimum spacing; the tree's nets, at double spacing,
+  extracted at 0.70 to 0.83 of the estimated capacitance and 0.81 to 0.91
+  of the resistance on r16. Extracted less estimated arrival at the global
+  route went from -36.1 to -7.9 ps to -8.0 to +15.0 ps on r16, the run it
+  was fitted on, and read -9.2 to +17.6 ps on r18, which it was not.
+* The padding aims at 293 to 338 ps on that estimate, and the global
+  route's window step also pads leaves whose earliest register is under
+  280 ps (a floor step beside the ceiling step).
+
+r18, the clean build of 92d5420 from 22:12 UTC, up to the ECO stage:
+
+============================== ============================ ==============================
+figure                         1.0 (r12)                    r18 (92d5420)
+============================== ============================ ==============================
+trunk at global route          (not measured)               98.4% of 627.2 um on M6 and M7
+window at global route         --                           279.8 to 329.7 ps calibrated,
+                                                            after 9 floor cells
+detailed route                 0 markers, 7 passes          0 markers, 7 passes, 1 h 32 min
+window before any mend (SPEF)  r11: up to 356.2 ps, 127     278.1 to 345.7 ps, 0 sinks
+                               sinks late                   outside 270 to 350, skew 67.7 ps
+setup, hold before the ECO     +18.3 ps setup (r12)         +6.8 ps, +2.4 ps
+slew pins before the ECO       12 (net10817)                0
+ECO stage's changes            8 nets routed, 152 others    1 buffer resized by the window
+                               moved                        mend's guard (8 sinks over its
+                                                            345 ps ceiling); 5 clock nets
+                                                            of g_lane0 routed again
+============================== ============================ ==============================
+
+Open before 1.1: r18's ECO route of those five nets (a route over every
+tile, in the stage's own session) still held 6 markers from its 3rd to its
+16th pass when the run was stopped at 02:36 UTC, so fill, GDS, the signoff run,
+the own checks and ``--release`` did not run on it. The guard's resize was
+not needed for the window (every sink was already inside 270 to 350 ps);
+its ceiling stands 5 ps inside the window. A clean build of main through
+the signoff run and ``--release`` is still to be made.

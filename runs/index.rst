@@ -7,30 +7,31 @@ FF, with the flow's 20 ps margin. Run r04's figures are at global route, because
 its detailed routes did not finish. Area is the standard-cell area without
 taps, and cells count standard cells without taps.
 
-===== ========== ============== ============ ============ ======= ========== ===== ============ ========
-run   commit     stage          WNS clk_core TNS clk_core hold    overflow   DRC   area (um2)   cells
-===== ========== ============== ============ ============ ======= ========== ===== ============ ========
-r00   (none)     global place   -82.7 ps     -11.2 ns     --      --         --    --           --
-r01   75289d5    global place   +1.7 ps      0            --      --         --    --           86,942
-r02   21772d9    global place   -21.5 ps     -0.89 ns     --      --         --    11,536       81,510
-r03   4735048    global place   -40.5 ps     -2.05 ns     --      --         --    11,587       82,007
-r04   21772d9    detail route   +1.8 ps      0            +20 ps  0          --    --           --
-r05   35c166f+   clock tree     -18.7 ps GP  -35.3 ps GP  --      --         --    11,585       82,221
-r06   f340892    detail route   +0.6 ps GR   0            +20 ps  0          132   12,638       91,848
-r07a  (none)     global route   --           --           --      949 edges  --    --           --
-r07   b0e94cc    GDS            -1.1 ps      -2.2 ps      +2.9 ps 0          0     12,711       92,612
-r08   (none)     clock tree     --           --           --      --         --    --           --
-r09   f557ae9+   GDS            +14.7 ps     0            +2.8 ps 0          0     12,668       --
-r10   efd5b60    GDS            +7.7 ps      0            -1.1 ps 0          0     12,616       84,338
-r11   fefa6c2    GDS            +18.3 ps     0            +6.7 ps 0          0     12,630       84,175
-r12   510b651    GDS (ECO)      +18.5 ps     0            +9.1 ps 0          0     12,631       84,175
-r13   7ff7b86    GDS (clean)    +18.5 ps     0            +9.1 ps 0          0     12,631       84,175
-r14   0aac76a+   GDS (ECO hold) +18.5 ps     0            +7.2 ps --         9     12,631       84,175
-r15   b519f95-   global route   +18.5 ps GR  0            +19.9 ps 0         --    --           84,175
-r16   b519f95    ECO (stopped)  -12.5 ps     --           +11.8 ps 0         0     --           84,175
-r17a  92d5420-   global route   +15.7 ps GR  0            +20.0 ps 0         --    --           84,175
-r17b  92d5420-   global route   -1.8 ps GR   --           +9.9 ps 0          --    --           84,175
-===== ========== ============== ============ ============ ======= ========== ===== ============ ========
+===== ========== ============== ============ ============ ======== ========== ===== ============ ========
+run   commit     stage          WNS clk_core TNS clk_core hold     overflow   DRC   area (um2)   cells
+===== ========== ============== ============ ============ ======== ========== ===== ============ ========
+r00   (none)     global place   -82.7 ps     -11.2 ns     --       --         --    --           --
+r01   75289d5    global place   +1.7 ps      0            --       --         --    --           86,942
+r02   21772d9    global place   -21.5 ps     -0.89 ns     --       --         --    11,536       81,510
+r03   4735048    global place   -40.5 ps     -2.05 ns     --       --         --    11,587       82,007
+r04   21772d9    detail route   +1.8 ps      0            +20 ps   0          --    --           --
+r05   35c166f+   clock tree     -18.7 ps GP  -35.3 ps GP  --       --         --    11,585       82,221
+r06   f340892    detail route   +0.6 ps GR   0            +20 ps   0          132   12,638       91,848
+r07a  (none)     global route   --           --           --       949 edges  --    --           --
+r07   b0e94cc    GDS            -1.1 ps      -2.2 ps      +2.9 ps  0          0     12,711       92,612
+r08   (none)     clock tree     --           --           --       --         --    --           --
+r09   f557ae9+   GDS            +14.7 ps     0            +2.8 ps  0          0     12,668       --
+r10   efd5b60    GDS            +7.7 ps      0            -1.1 ps  0          0     12,616       84,338
+r11   fefa6c2    GDS            +18.3 ps     0            +6.7 ps  0          0     12,630       84,175
+r12   510b651    GDS (ECO)      +18.5 ps     0            +9.1 ps  0          0     12,631       84,175
+r13   7ff7b86    GDS (clean)    +18.5 ps     0            +9.1 ps  0          0     12,631       84,175
+r14   0aac76a+   GDS (ECO hold) +18.5 ps     0            +7.2 ps  --         9     12,631       84,175
+r15   b519f95-   global route   +18.5 ps GR  0            +19.9 ps 0          --    --           84,175
+r16   b519f95    ECO (stopped)  -12.5 ps     --           +11.8 ps 0          0     --           84,175
+r17a  92d5420-   global route   +15.7 ps GR  0            +20.0 ps 0          --    --           84,175
+r17b  92d5420-   global route   -1.8 ps GR   --           +9.9 ps  0          --    --           84,175
+r18   92d5420    ECO (open)     +6.8 ps      --           +2.4 ps  0          0     --           84,175
+===== ========== ============== ============ ============ ======== ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
   Its worst path ran from one lane's staging row count to another lane's request
@@ -130,3 +131,12 @@ r17b  92d5420-   global route   -1.8 ps GR   --           +9.9 ps 0          -- 
   r17a's tree, 95 delay cells, 278.7 to 328.8 ps. WNS and hold are the
   global route's with the platform's wire values. The commit's floor and
   ceiling (293 and 338 ps) were first run in r18.
+* r18: ``make signoff NUM_CORES=12`` in a clean clone of 92d5420 from 22:12
+  UTC (record r18_release_1_1): the trunk 98.4% on M6 and M7 at global
+  route, the window at global route 279.8 to 329.7 ps (calibrated, 9 floor
+  cells), detailed route 0 markers, and at the ECO stage's report pass,
+  before any mend, every one of clk_core's sinks inside 270 to 350 ps
+  (278.1 to 345.7 ps, skew 67.7 ps). WNS and hold are that report pass's
+  on the extracted SPEF. The ECO stage's route of five g_lane0 clock nets
+  after its guard's resize held 6 markers from its 3rd to its 16th pass
+  when it was stopped at 02:36 UTC. Not a release.

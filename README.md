@@ -25,8 +25,11 @@ r13, `make signoff NUM_CORES=12` from a fresh clone, ended **SIGNOFF PASS**
 `signoff run --release` on that build passed too. The figures below are that
 build's (run r12's layout, equal to r13's) unless a row says otherwise; s12
 is the signoff run on r12. Main now holds the clk_core trunk on M6 and M7
-(runs r15 and r16, commit b519f95 and after); its clean build, r16, stopped
-in the ECO stage and is not a release (doc/release.rst, Toward release 1.1).
+(runs r15 and r16, commit b519f95 and after) and a tree calibrated to land
+in its window by itself (commit 92d5420, runs r17 and r18); its clean
+build, r18, met the window before any mend but was stopped in its ECO stage
+before the signoff run, so it is not a release (doc/release.rst,
+Toward release 1.1).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -41,7 +44,7 @@ in the ECO stage and is not a release (doc/release.rst, Toward release 1.1).
 | core outline | 3:2 at 53% | 227.772 x 152.010 um, 52.82%, frozen | r11, fefa6c2 |
 | M7 corridors | at least a third of the width, no block metal | 34.1%, no block shape and no routed shape on M7 in them | r12, 510b651 |
 | clk_core trunk on M6 and M7 | the plan's layers | release: 14.0% of the trunk's wire (r12); main: 97.6% of the trunk's 614.5 um, routed, and the corridors free (r16, b519f95; release 1.1 not yet built through) | r12; r16 |
-| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | met: 329.9 ps, skew 50.1 ps, all 10,099 sinks between 279.8 and 329.9 ps (routed, own check with SPEF) | r12, 510b651 |
+| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | release: met, 329.9 ps, skew 50.1 ps, all 10,099 sinks between 279.8 and 329.9 ps (routed, own check with SPEF; r12); main: met by the tree before any mend, 278.1 to 345.7 ps, skew 67.7 ps, at the ECO stage's report pass (r18, 92d5420) | r12, 510b651; r18 |
 | clk_core flops behind regional gates | at least 85% | 96.9% (9,779 of 10,091) | r12, 510b651 |
 | gate enable setup and hold, SS and FF | met, no exceptions | 32 of 32 met (7 gates and 1 clone), least 178.8 ps (`g_config` hold at FF, routed, SPEF) | r12, 510b651 |
 | SLVT share | at most 25% | 1.50% (1,373 of 91,597) | r12, 510b651 |
@@ -67,22 +70,23 @@ netlists, and `make signoff` from a clean checkout with SIGNOFF PASS.
 
 Closed on main, after the release: the trunk's ten nets routed alone on M6
 and M7 and kept in the design's global route, 97.6% of the routed trunk on
-M6 and M7 (r16; `make trunk-wire` judges at least 90%).
+M6 and M7 (r16; `make trunk-wire` judges at least 90%); the clock window by
+construction: the padding and the global route's window step read clock
+wires calibrated against extraction and the step pads early leaves, and in
+r18 every sink lay inside 270 to 350 ps at the ECO stage's report pass,
+before any mend (278.1 to 345.7 ps; global-route estimate within -9.2 to
++17.6 ps of extraction, records r17 and r18; not yet signed off).
 
 Open:
 
-* Release 1.1: r16, the clean build of b519f95, stopped in the ECO stage on
-  a stale listed marker from r11's layout (now removed); fill, GDS, the
-  signoff run, the own checks and `--release` have not run on the new
-  layout.
-* Clock window by construction: at r16's ECO report pass, before any mend,
-  262.3 to 315.0 ps with 266 sinks under 270 ps (own check: 255.5 to 315.0
-  ps, 501 sinks), skew 52.8 ps; the extracted tree came out 20 to 29 ps
-  earlier than both the tree's and the global route's estimates. The
-  global route's window step moves only late pins (r15, r16).
-* Setup and slew on r16 before the ECO stage: setup -12.5 ps (+17.4 ps
-  after its two swaps), 19 pins over 320 ps at SS (worst 350.5 ps, net10817
-  as in r11).
+* Release 1.1: r18, the clean build of 92d5420, reached the ECO stage.
+  Its clock window mend, a guard 5 ps inside the window, resized one
+  buffer that the window did not need (8 sinks between 345 and 350 ps),
+  and the route of the five g_lane0 clock nets that followed held 6
+  markers from its 3rd to its 16th pass when the run was stopped (02:36 UTC) to land within the session; fill, GDS,
+  the signoff run, the own checks and `--release` have not run on the new
+  layout. Before the ECO: setup +6.8 ps, hold +2.4 ps, no slew pin, no
+  router marker.
 * The ECO stage's default route passes over every tile and moved 152 other
   nets in r12 and r13; the held route (`ECO_HOLD=1`, r14) failed signoff's
   corner spacing with held neighbours.
