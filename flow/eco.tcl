@@ -139,8 +139,14 @@ set slew_pins [eco_slew routed]
 # run r11 one branch, clk_lane0_part1, came out at its estimate instead, up
 # to 356.2 ps, because its level-1 net ran 131 um on M4 and M5 to a leaf
 # 40 um from its siblings and took 23 ps more than estimated. Pins later than
-# the ceiling below, 5 ps inside the window, are mended (CLOCK WINDOW MEND).
-set clock_ceiling 345.0
+# the ceiling below, the window's own edge, are mended (CLOCK WINDOW MEND).
+# The ceiling stood 5 ps inside the window until run r18: there the tree,
+# built to the calibrated estimate, met the window by itself (278.1 to
+# 345.7 ps at the report pass), the guard still resized one buffer for 8
+# sinks between 345 and 350 ps, and the route of its five nets held 6
+# markers through 14 passes. A mend now answers only a sink that the window
+# does not hold; the report pass's figures stand as the routed tree's own.
+set clock_ceiling 350.0
 set clock_floor 275.0
 proc clock_sink_pins {} {
   return [all_registers -clock [get_clocks clk_core] -clock_pins]
