@@ -500,7 +500,7 @@ CONGESTION_PNG ?= doc/congestion.png
 # Supply of the kit's typical libraries, the corner of the power figures.
 ANALYSIS_SUPPLY ?= 0.70
 
-.PHONY: analyses analyses-rejects analysis-vars unit-size trunk-wire trunk-rc trunk-wire-rejects congestion \
+.PHONY: analyses analyses-rejects analysis-vars unit-size trunk-wire trunk-rc output-buffers trunk-wire-rejects congestion \
 	workload-activity power power-rejects
 
 analyses: unit-size trunk-wire congestion power
@@ -524,6 +524,16 @@ trunk-wire:
 	mkdir -p $(ANALYSIS_OUT)
 	ANALYSIS_ODB=$(ANALYSIS_RESULTS)/6_final.odb ANALYSIS_REPORT=$(ANALYSIS_OUT)/trunk_wire.txt ANALYSIS_RUN=$(ANALYSIS_RUN) \
 		$(ANALYSIS_OPENROAD) scripts/analysis/trunk_wire.tcl -log $(ANALYSIS_OUT)/trunk_wire.log
+
+# Each output's driving cell and its distance from the pin, and the views'
+# setup optimism per output against it (views-check's tables of the last
+# views-check run).
+output-buffers:
+	mkdir -p $(ANALYSIS_OUT)
+	ANALYSIS_ODB=$(ANALYSIS_RESULTS)/6_final.odb ANALYSIS_REPORT=$(ANALYSIS_OUT)/output_buffers.tsv \
+		$(ANALYSIS_OPENROAD) scripts/analysis/output_buffers.tcl -log $(ANALYSIS_OUT)/output_buffers.log
+	$(PYTHON_EXE) scripts/analysis/model_optimism.py $(VIEWS_WORK)/check $(ANALYSIS_OUT)/output_buffers.tsv \
+		| tee $(ANALYSIS_OUT)/model_optimism.txt
 
 # The trunk rule's wire as the kit's extraction rules price it, on a copy of
 # the placed database (flow/post_cts.tcl prices the trunk with it).

@@ -1,3 +1,8 @@
+# OUTPUT BUFFERS
+# Each output's buffer goes to its pin before the repair below
+# (flow/port_buffers.tcl).
+source [file join $::env(FLOW_DIR) port_buffers.tcl]
+
 # SCAN ENABLE TREE
 # Repair leaves alone every net that case analysis holds, so scan_en, which
 # reaches every flop, would keep one driver. Its buffer tree is built with the
