@@ -148,63 +148,85 @@ from its gate gets a clone of the gate beside it, on a trunk branch of its own
 and on the gate's enable and test enable. In r11 and r12 there is one such clone,
 ``g_lane1.u_icg_4``, for part 4 of lane 1. The trunk nets carry a
 non-default rule of double spacing on M2 to M7 and triple width on M6 and M7.
-In the routed r12 the trunk runs south on M5 (136.7 of its 138.7 um), and
-only the branches to g_lane0, g_lane1 and g_select run on M6 (234.7 of the
-branches' 446.8 um). The rest stay on M4, so M6 and M7 carry 14.0% of the
-trunk's wire (``make trunk-wire`` on r12; r11's table, 14.1%, is in
-Salekhard-TBR analyses, Trunk wire and M7 corridors).
+In the routed r12 (release 1.0) the trunk runs south on M5 (136.7 of its
+138.7 um), and only the branches to g_lane0, g_lane1 and g_select run on M6
+(234.7 of the branches' 446.8 um), so M6 and M7 carry 14.0% of the wire
+under the trunk rule (``make trunk-wire`` on r12; r11's table, 14.1%, is in
+Salekhard-TBR analyses, Trunk wire and M7 corridors). On main, the trunk's
+ten nets are routed alone first on M6 and M7 (flow/trunk_route.tcl), and in
+the clean build r19 (commit 0ff2b58, SIGNOFF PASS but not released, see
+Salekhard-TBR releases, Toward release 1.1) the trunk runs south on M7 and
+its branches east and west on M6:
 
-Trunk cells in the routed database (run r12, lower-left corners, the same as
-in r11). The last column is the late arrival at the gate's CLK pin at SS,
-with the SDC's derates and the extracted SPEF, as the gate-enable part of
-``make check-clock`` times it.
+======== ===== ===== ===== ===== ===== ===== ===== ==========
+group    nets  M2    M3    M4    M5    M6    M7    total (um)
+======== ===== ===== ===== ===== ===== ===== ===== ==========
+entry    1     0.0   0.0   0.2   0.1   22.1  6.0   28.4
+trunk    1     0.2   0.6   0.8   1.3   1.7   136.3 140.8
+taps     8     1.8   1.5   3.8   2.3   425.1 8.6   443.1
+gates    8     0.7   3.8   637.9 426.6 0.0   0.0   1,069.0
+other    2     0.1   1.6   94.7  150.9 39.0  0.0   286.3
+======== ===== ===== ===== ===== ===== ===== ===== ==========
 
-=================== ========== ===================== ==================== =========
-region              branch y   gate                  gate location (um)   CLK at SS
-                    (um)
-=================== ========== ===================== ==================== =========
+M6 and M7 carry 97.9% of the trunk's 612.3 um (entry, trunk and taps);
+the gate outputs and the two buffered nets of g_stage's output ("other")
+stay on M4 and M5 with the local trees, which gives 32.5% of the 1,967.6
+um under the rule (``make trunk-wire`` on r19).
+
+Trunk cells in the routed database (runs r12 and r19, lower-left corners,
+the same in both). The last columns are the late arrival at the gate's CLK
+pin, with the SDC's derates and the extracted SPEF, as the gate-enable part
+of ``make check-clock`` times it: at SS in r12, and at SS and FF in r19.
+
+=================== ========== ===================== ==================== ========= =============
+region              branch y   gate                  gate location (um)   CLK at SS CLK at SS / FF
+                    (um)                                                  (r12)     (r19)
+=================== ========== ===================== ==================== ========= =============
 (root)              150.120
-``g_fill``          143.910    ``g_fill.u_icg``      (174.042, 144.180)   77.5 ps
-``g_stage``         100.710    ``g_stage.u_icg``     (137.808, 100.980)   90.8 ps
-``g_select``        97.740     ``g_select.u_icg``    (65.070, 97.740)     104.1 ps
-``g_lane1``         93.420     ``g_lane1.u_icg``     (47.250, 93.420)     109.2 ps
-``g_lane0``         55.350     ``g_lane0.u_icg``     (65.772, 55.350)     116.2 ps
-``g_lane1``, clone  32.940     ``g_lane1.u_icg_4``   (191.808, 33.210)    118.9 ps
-``g_lane2``         29.160     ``g_lane2.u_icg``     (65.772, 29.160)     124.2 ps
-``g_config``        12.690     ``g_config.u_icg``    (118.800, 12.420)    111.4 ps
-=================== ========== ===================== ==================== =========
+``g_fill``          143.910    ``g_fill.u_icg``      (174.042, 144.180)   77.5 ps   79.3 / 50.3 ps
+``g_stage``         100.710    ``g_stage.u_icg``     (137.808, 100.980)   90.8 ps   87.4 / 59.3 ps
+``g_select``        97.740     ``g_select.u_icg``    (65.070, 97.740)     104.1 ps  100.4 / 71.2 ps
+``g_lane1``         93.420     ``g_lane1.u_icg``     (47.250, 93.420)     109.2 ps  104.8 / 75.2 ps
+``g_lane0``         55.350     ``g_lane0.u_icg``     (65.772, 55.350)     116.2 ps  109.3 / 79.5 ps
+``g_lane1``, clone  32.940     ``g_lane1.u_icg_4``   (191.808, 33.210)    118.9 ps  108.1 / 78.0 ps
+``g_lane2``         29.160     ``g_lane2.u_icg``     (65.772, 29.160)     124.2 ps  113.2 / 82.9 ps
+``g_config``        12.690     ``g_config.u_icg``    (118.800, 12.420)    111.4 ps  103.7 / 74.6 ps
+=================== ========== ===================== ==================== ========= =============
 
 The root and every branch buffer sit at x = 138.726 um. Each of the seven gates
 also has an ungated branch beside it (``clk_free_*``) for the enable
 registers, the synchronisers and a few registers that must see events while
 their region sleeps. The clone has none. Every enable meets setup and hold
-at SS and FF on the seven gates and the clone (32 checks, least slack
-178.8 ps at hold at FF on ``g_config``, r12).
+at SS and FF on the seven gates and the clone (32 checks; least slack
+178.8 ps in r12 and 177.1 ps in r19, both at hold at FF on ``g_config``).
 
-Region latencies for the top's clock budget (run r12, late rising arrivals at
-SS with the SDC's 5% derate, ``make check-clock`` with the extracted SPEF).
+Region latencies for the top's clock budget (late rising arrivals at SS
+with the SDC's 5% derate, ``make check-clock`` with the extracted SPEF).
 A region's row includes the sinks behind its clones, and the eight macro
-clock pins are in ``g_stage``.
+clock pins are in ``g_stage``. The release's figures are r12's; r19's
+are main's, as routed, before any mend.
 
-============ ====================== ======
-region       SS routed              sinks
-============ ====================== ======
-g_lane0      295.9 - 329.9 ps       2,313
-g_lane1      279.8 - 326.2 ps       2,313
-g_lane2      294.2 - 329.1 ps       2,313
-g_stage      285.4 - 312.7 ps       1,546
-g_fill       286.8 - 316.0 ps       687
-g_select     287.9 - 309.1 ps       120
-g_config     300.8 - 327.7 ps       495
-ungated      282.7 - 317.5 ps       312
-all          279.8 - 329.9 ps       10,099
-============ ====================== ======
+============ ====================== ====================== ======
+region       SS routed (r12)        SS routed (r19)        sinks
+============ ====================== ====================== ======
+g_lane0      295.9 - 329.9 ps       287.7 - 345.7 ps       2,313
+g_lane1      279.8 - 326.2 ps       278.1 - 309.7 ps       2,313
+g_lane2      294.2 - 329.1 ps       279.6 - 318.5 ps       2,313
+g_stage      285.4 - 312.7 ps       281.2 - 323.1 ps       1,546
+g_fill       286.8 - 316.0 ps       285.7 - 296.5 ps       687
+g_select     287.9 - 309.1 ps       283.3 - 289.7 ps       120
+g_config     300.8 - 327.7 ps       294.3 - 307.1 ps       495
+ungated      282.7 - 317.5 ps       280.5 - 308.3 ps       312
+all          279.8 - 329.9 ps       278.1 - 345.7 ps       10,099
+============ ====================== ====================== ======
 
 The clk_core pin therefore presents 279.8 to 329.9 ps of insertion at SS to
-every flop and macro clock pin (50.1 ps skew), inside the planned window of
-270 to 350 ps, and ``make check-clock`` passes. In r11, g_lane0 reached
+every flop and macro clock pin in the release (50.1 ps skew), and 278.1 to
+345.7 ps (67.7 ps skew) in r19, both inside the planned window of 270 to
+350 ps; ``make check-clock`` passes on both. In r11, g_lane0 reached
 356.2 ps, until the ECO stage gave two buffers of that region's tree the
-next drive strength (record r12_eco). The top should balance the registers
+next drive strength (record r12_eco); r19's tree met the window as routed
+and its ECO stage changed nothing. The top should balance the registers
 that face the ``hq_`` ports to the block's mean arrival (next section), not
 to the pin.
 
@@ -531,19 +553,19 @@ r11's slew pins, its V1.S.2 marker, its clock window overrun and the output
 hold of the SDC folded at SS are closed (record r12_eco).
 
 * Trunk layers (r12): M6 and M7 carry 14.0% of the trunk's wire rather than
-  all of it as planned, and the trunk itself runs on M5. Main after release
-  1.0 routes the trunk alone on M6 and M7 (97.6% of its 614.5 um in run
-  r16), but that layout has not been signed off, and the tables above stay
-  r12's until it is. The global router
-  offers no layer range for a single net, and holding every non-leaf clock
-  net to M6 and M7 overflowed the corridors in run r07a. The tree's padding
-  counts on a gain of the routed trunk over its estimate; on r11 one branch
-  did not get it, at a level-1 net on M4 and M5, and the ECO stage's clock
-  window mend closed the gap there.
-* Model accuracy (views r12): the Liberty models are at most 9.7 ps
-  optimistic (``scan_out[2]``, setup at FF), close to the 10 ps limit, and
-  7.6 ps on ``hq_sts_data[56]``. The top's margins at the block's outputs
-  should allow for this.
+  all of it as planned, and the trunk itself runs on M5. Main routes the
+  trunk alone on M6 and M7 (97.9% of its 612.3 um in r19, which ended
+  SIGNOFF PASS but is not released, since views-check failed on it).
+* Model accuracy: the Liberty models are at most 9.7 ps optimistic in r12
+  (``scan_out[2]``, setup at FF), close to the 10 ps limit, and 10.9 ps in
+  r19 (``scan_out[0]``, setup at FF), over it. The optimism comes from
+  outputs whose buffer stands far from the pin: the model leaves out the
+  resistance of the wire from the buffer to the pin. In r19 outputs with
+  the buffer within 20 um of the pin are at most 1.8 ps optimistic at any
+  corner, and the 111 others that views-check times up to 10.9 ps (Salekhard-TBR releases, Toward
+  release 1.1). Main moves each output's buffer to its pin after global
+  placement (flow/port_buffers.tcl), not yet built through. Until then the
+  top's margins at the block's outputs should allow for 11 ps.
 * Size (s12): 84,175 synthesised standard cells (13,084 flops) and 91,597
   placed standard cells, against the specification's estimate of about
   50,000. They fit the frozen outline with 12,631 um2 of cell area, and the
@@ -555,5 +577,4 @@ hold of the SDC folded at SS are closed (record r12_eco).
 * Not run: scan capture timing, power and IR at any corner but TT, and DRC
   outside the 77 of 384 windows that the deck of s12 drew. LVS on this kit
   traces the metal and vias of the GDS to the cells' pins and extracts no
-  device (s12). A clean ``make signoff`` at the release commit (r12 reuses
-  r11's databases through detailed route).
+  device (s12).

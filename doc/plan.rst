@@ -186,6 +186,12 @@ core      227.772 x 152.010 um   (2.160, 2.160) to       34,623.6 um2
   row boundary (0.270 um) meets the M4 track pitch (0.048 um). That happens every
   2.160 um from the core edge, and the core edge itself is 2.160 um inside the
   die.
+* Every output leaves the block from a buffer at its pin: after global
+  placement each output's buffer farther than 10 um from its pin moves
+  against the core edge there (flow/port_buffers.tcl), and the repair that
+  follows buffers the inner net. The hand-off timing model leaves out the
+  wire after an output's last cell, so a long one makes the model
+  optimistic (Salekhard-TBR releases, Toward release 1.1).
 
 Signals route on M2 to M7. The chip runs RF-control and baseband buses over the
 block on a third of the M7 tracks, so vertical M7 corridors covering at least a

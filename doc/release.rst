@@ -1,3 +1,7 @@
+======================
+Salekhard-TBR releases
+======================
+
 Release 1.0
 ===========
 
@@ -164,9 +168,17 @@ Toward release 1.1
 ==================
 
 Release 1.1 is to carry the clk_core trunk on M6 and M7 as the plan draws it,
-with the clock window met by the tree itself. It is not released: its clean
-build did not reach the signoff run. What changed on main from 1.0, each for
-a cause recorded in runs r15 and r16:
+with the clock window met by the tree itself. It is not released. Its clean
+build, run r19 at commit 0ff2b58, ended SIGNOFF PASS (29 passed) with the
+trunk 97.9% on M6 and M7 and the window met before any mend, but one of the
+project's own checks failed: views-check, on one row of 29 (the timing
+model of ``scan_out[0]`` 10.9 ps optimistic at FF against 10 ps; below).
+Release 1.0 stays the release until a clean build passes every check.
+
+What changed on main from 1.0
+-----------------------------
+
+Each change answers a cause recorded in runs r15 to r19:
 
 * The trunk's ten nets (clk_core, ``clk_trunk`` and the ``clk_tap_*``
   branches to each gate's or clone's CLK pin and each ungated buffer's
@@ -177,38 +189,6 @@ a cause recorded in runs r15 and r16:
 * The tree's trunk gain is computed from the trunk's own layers at the
   extraction's resistance (the trunk rule's triple width gains none in
   extraction; ``make trunk-rc``), not fitted to r09's trunk.
-* A clock window step at global route (flow/grt_clock_window.tcl) resizes
-  the buffers on the latest path before detailed routing.
-* The ECO stage keeps a rerouted trunk net on the trunk's own guides and
-  names every trunk net that it routes again or that its router changes.
-* ``make trunk-wire`` judges the trunk's share on M6 and M7 (at least 90%)
-  and has a reject probe; ``make picture-trunk`` draws it.
-* flow/eco_markers.txt no longer lists r11's V1.S.2 marker, which r16's
-  layout does not have and on which its ECO stage stopped.
-
-Before and after, as far as r16 reached (release 1.0 from r12 and s12,
-r16 at commit b519f95):
-
-============================== ============================ ==============================
-figure                         1.0 (r12)                    r16 (b519f95)
-============================== ============================ ==============================
-trunk on M6 and M7             14.0% of 1,959.6 um under    97.6% of the trunk's 614.5 um
-                               the rule (trunk net on M5)   (trunk net 137.2 um on M7)
-gate outputs                   on M4 and M5                 on M4 and M5 (1,053.1 um)
-detailed route                 0 markers, 7 passes          0 markers, 8 passes, 1 h 27 min
-window before any mend (SPEF)  r11: up to 356.2 ps, 127     262.3 to 315.0 ps, 266 sinks
-                               sinks late                   under 270 ps, skew 52.8 ps
-window after the ECO stage     279.8 to 329.9 ps            not reached
-setup at SS, routed            +18.3 ps before the ECO,     -12.5 ps before the ECO, +17.4
-                               +18.5 ps signed off          ps after its swaps
-slew pins before the ECO       12 (net10817)                19 (net10817)
-nets the ECO stage touched     8 routed, 152 others moved   none before it stopped
-wire length, power, signoff    670,040 um, 62.814 mW, PASS  not reached
-============================== ============================ ==============================
-
-After r16, the window by construction (commit 92d5420, records r17 and
-r18):
-
 * The padding and the global route's window step read the clock wires at
   0.83 of the platform's resistance and 0.80 of its capacitance
   (flow/clock_calibration.tcl). The platform's layer values were fitted on
@@ -218,32 +198,149 @@ r18):
   route went from -36.1 to -7.9 ps to -8.0 to +15.0 ps on r16, the run it
   was fitted on, and read -9.2 to +17.6 ps on r18, which it was not.
 * The padding aims at 293 to 338 ps on that estimate, and the global
-  route's window step also pads leaves whose earliest register is under
-  280 ps (a floor step beside the ceiling step).
+  route's window step resizes the buffers on the latest path and pads
+  leaves whose earliest register is under 280 ps (flow/grt_clock_window.tcl).
+* The ECO stage keeps a rerouted trunk net on the trunk's own guides and
+  names every trunk net that it routes again or that its router changes.
+  Its clock window mend answers only sinks outside the plan's window (a
+  ceiling of 350 ps; 345 ps until 0ff2b58): on r18 the guard resized a
+  buffer that the window did not need and the route that followed held 6
+  markers.
+* ``make trunk-wire`` judges the trunk's share on M6 and M7 (at least 90%)
+  and has a reject probe; ``make picture-trunk`` draws it
+  (doc/trunk_routed.png).
+* flow/eco_markers.txt no longer lists r11's V1.S.2 marker, which the new
+  layout does not have and on which r16's ECO stage stopped.
 
-r18, the clean build of 92d5420 from 22:12 UTC, up to the ECO stage:
+Clean build at 0ff2b58
+----------------------
 
-============================== ============================ ==============================
-figure                         1.0 (r12)                    r18 (92d5420)
-============================== ============================ ==============================
-trunk at global route          (not measured)               98.4% of 627.2 um on M6 and M7
-window at global route         --                           279.8 to 329.7 ps calibrated,
-                                                            after 9 floor cells
-detailed route                 0 markers, 7 passes          0 markers, 7 passes, 1 h 32 min
-window before any mend (SPEF)  r11: up to 356.2 ps, 127     278.1 to 345.7 ps, 0 sinks
-                               sinks late                   outside 270 to 350, skew 67.7 ps
-setup, hold before the ECO     +18.3 ps setup (r12)         +6.8 ps, +2.4 ps
-slew pins before the ECO       12 (net10817)                0
-ECO stage's changes            8 nets routed, 152 others    1 buffer resized by the window
-                               moved                        mend's guard (8 sinks over its
-                                                            345 ps ceiling); 5 clock nets
-                                                            of g_lane0 routed again
-============================== ============================ ==============================
+Run r19 (record runs/r19_clean_build.rst): ``make signoff NUM_CORES=12`` in
+a fresh clone of commit 0ff2b58, with build/ a link to an empty folder and
+the locked limits beside the checkout, from 03:39:07 UTC on 2026-12-23, every
+stage at 12 threads, to 07:40:34 UTC (4 h 01 min), exit status 2 for the
+one failed own check. Every database through fill equals r18's byte for
+byte; the ECO stage found nothing to mend and passed the router's database
+through.
 
-Open before 1.1: r18's ECO route of those five nets (a route over every
-tile, in the stage's own session) still held 6 markers from its 3rd to its
-16th pass when the run was stopped at 02:36 UTC, so fill, GDS, the signoff run,
-the own checks and ``--release`` did not run on it. The guard's resize was
-not needed for the window (every sink was already inside 270 to 350 ps);
-its ceiling stands 5 ps inside the window. A clean build of main through
-the signoff run and ``--release`` is still to be made.
+.. code-block:: text
+
+    SIGNOFF PASS tbr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: synth_cells=84175 cell_area_um2=12630 wire_length_um=6.7028e+05 power_mw=62.78
+             setup_slack_ns=0.006825 hold_slack_ns=0.002368
+
+Every own check passes but one (``make signoff-checks`` and ``make
+views-check`` in the same run):
+
+.. code-block:: text
+
+    PASS window             0 of 10099 sinks outside the window (rule 270 to 350 ps)
+    PASS insertion          345.7 ps at u_lane0.u_trigger.frame_ok_q$_DFFE_PP_/CLK (rule at most 350 ps)
+    PASS skew               67.7 ps, from 278.1 ps at u_lane1.u_trigger.prev_q[16]$_DFFE_PP_/CLK (rule at most 80 ps)
+    PASS gated share        9779 of 10091 clk_core flops (96.91%) behind a regional gate
+    PASS SLVT share         1389 of 91585 standard cells (1.52%) on SLVT
+    gate enables            32 of 32 pass, least 177.1 ps (g_config hold FF)
+    floorplan               every rule passes, M7 corridors free of routed shapes
+    PASS four_state; PASS scan shift: 8 chains; PASS scan capture: 13084 flops in 8 chains, 16 patterns
+    FAIL FF setup output    327 ports, worst flat 305.3, box 306.7 ps, optimism +10.9 ps (scan_out[0]), 1 outside
+    views-check: FAIL (1 of 29 rows)
+
+Before and after
+----------------
+
+Release 1.0 from r12 and s12 (the trunk's layers from r11's table, whose
+layout r12 changed only in the ECO stage's eight nets); main from r19.
+
+=============================== ================================ ================================
+figure                          1.0 (r12, 7ff7b86)               main (r19, 0ff2b58)
+=============================== ================================ ================================
+trunk wire (entry, trunk, taps) 613.4 um: M2 1.3, M3 2.8, M4      612.3 um: M2 2.0, M3 2.1, M4
+per layer                       216.0, M5 156.9, M6 236.4, M7     4.8, M5 3.7, M6 448.9, M7 150.9;
+                                0.0; 38.5% on M6 and M7 (r11)     97.9% on M6 and M7
+all 20 nets under the trunk     14.0% of 1,959.6 um on M6 and M7  32.5% of 1,967.6 um (the gate
+rule                                                              outputs stay on M4 and M5)
+gate CLK, late, SS / FF         g_fill 77.5, g_stage 90.8,       g_fill 79.3 / 50.3, g_stage
+                                g_select 104.1, g_lane1 109.2,   87.4 / 59.3, g_select 100.4 /
+                                g_lane0 116.2, clone 118.9,      71.2, g_lane1 104.8 / 75.2,
+                                g_lane2 124.2, g_config 111.4    g_lane0 109.3 / 79.5, clone
+                                ps at SS; FF not recorded        108.1 / 78.0, g_lane2 113.2 /
+                                                                 82.9, g_config 103.7 / 74.6 ps
+insertion per region, SS        g_lane0 295.9-329.9, g_lane1     g_lane0 287.7-345.7, g_lane1
+(routed, SPEF)                  279.8-326.2, g_lane2             278.1-309.7, g_lane2
+                                294.2-329.1, g_stage             279.6-318.5, g_stage
+                                285.4-312.7, g_fill              281.2-323.1, g_fill
+                                286.8-316.0, g_select            285.7-296.5, g_select
+                                287.9-309.1, g_config            283.3-289.7, g_config
+                                300.8-327.7, ungated             294.3-307.1, ungated
+                                282.7-317.5 ps                   280.5-308.3 ps
+all sinks, skew                 279.8-329.9 ps, 50.1 ps, after   278.1-345.7 ps, 67.7 ps, as
+                                the ECO's window mend (r11 as    routed (the report pass, before
+                                routed: up to 356.2 ps)          any mend)
+gate-enable slacks              32 of 32, least 178.8 ps         32 of 32, least 177.1 ps
+                                (g_config hold FF)               (g_config hold FF)
+setup at SS                     +18.5 ps                         +6.8 ps
+hold at SS / FF                 +9.1 / +9.3 ps                   +6.7 / +2.4 ps
+clock slew at TT                55.6 ps (limit 60)               57.0 ps
+wire length                     670,040 um                       670,278 um
+power (workload, TT)            62.814 mW, IR 2.05%              62.780 mW, IR 2.05%
+detailed route                  0 markers after 7 passes         0 markers after 7 passes, 1 h 32 min
+ECO stage                       2 clock buffers resized (window  nothing: no miss, no marker, the
+                                mend), net10817 split (slew),    window met, so the router's
+                                r11's V1.S.2 marker routed       database passes through; no
+                                away; 8 nets routed, 152 other   trunk net touched
+                                nets moved by the route
+views-check                     29 of 29, largest optimism       28 of 29: 10.9 ps at
+                                9.7 ps (scan_out[2], FF setup)   scan_out[0], FF setup (over 10)
+signoff                         PASS, 28 passed (lock not        PASS, 29 passed (lock judged)
+                                judged in the clone)
+=============================== ================================ ================================
+
+Seven of the eight gates see their clock 3.4 to 11.0 ps earlier at SS with
+the trunk on M6 and M7 (g_lane2 124.2 to 113.2 ps), g_fill 1.8 ps later,
+and the padding below the gates aims at the same window as before. Setup and hold keep less margin than in 1.0:
+the ECO stage no longer mends anything, and r19's least setup (+6.8 ps)
+and hold (+2.4 ps at FF) are the route's own.
+
+Why views-check fails, and what is being done
+---------------------------------------------
+
+The black-box run reads each output's clock-to-output from the corner's
+timing model. OpenSTA's model gives an output the delay of its last buffer
+with the port net's whole wire capacitance lumped at that buffer (the
+output pin's capacitance in the model is the wire's), and leaves out the
+wire's resistance. Where the buffer drives a long wire to its pin, the
+model's arrival is early. In r19, 112 of the 365 outputs have their driving
+cell more than 20 um from their pin (``scan_out[0]``: ``output943``, a BUFx2,
+140 um away, 69.3 ps of wire delay to the pin at FF in the flat timing).
+The setup optimism per output, from views-check's own tables, over the
+327 outputs that it times (``make output-buffers``):
+
+=========== =================================== ==================================
+corner      outputs with the buffer within      outputs with the buffer farther
+            20 um of the pin (216): largest     (111): largest optimism
+            optimism
+=========== =================================== ==================================
+SS          1.8 ps                              8.5 ps (scan_out[6], 98 um)
+TT          1.7 ps                              9.8 ps (scan_out[0], 140 um)
+FF          1.5 ps                              10.9 ps (scan_out[0], 140 um)
+=========== =================================== ==================================
+
+1.0's largest optimism was also at a scan output (9.7 ps at
+``scan_out[2]``); where its buffer stood was not measured. The cause is in
+the layout, not in the check: a block's outputs should leave it
+from a buffer at the pin. flow/port_buffers.tcl, after global placement,
+moves each output's buffer that lies more than 10 um from its pin against
+the core edge at the pin, before the repair that buffers the inner net that
+grows. Run r20 tried it on r18's placement through the tree and global
+route (record runs/r20_output_buffers.rst); a clean build with it through
+signoff is the next step toward 1.1.
+
+Open before 1.1
+---------------
+
+* views-check: 10.9 ps model optimism at ``scan_out[0]`` (r19), the output
+  buffers far from their pins; the fix is on main and not yet built through.
+* Setup +6.8 ps and hold +2.4 ps at FF (r19) leave little margin; the 1.0
+  release had +18.5 and +9.1 ps after its ECO stage.
+* The ECO stage's default route passes over every tile; on r18 it held 6
+  markers on five clock nets. r19 needed no route.

@@ -31,6 +31,9 @@ r16   b519f95    ECO (stopped)  -12.5 ps     --           +11.8 ps 0          0 
 r17a  92d5420-   global route   +15.7 ps GR  0            +20.0 ps 0          --    --           84,175
 r17b  92d5420-   global route   -1.8 ps GR   --           +9.9 ps  0          --    --           84,175
 r18   92d5420    ECO (open)     +6.8 ps      --           +2.4 ps  0          0     --           84,175
+r18b  0ff2b58    signoff (r18)  +6.8 ps      0            +2.4 ps  0          0     12,630       84,175
+r19   0ff2b58    GDS (clean)    +6.8 ps      0            +2.4 ps  0          0     12,630       84,175
+r20   3b7d65e-   global route   +17.5 ps GR  0            +9.7 ps  0          --    --           84,175
 ===== ========== ============== ============ ============ ======== ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -140,3 +143,22 @@ r18   92d5420    ECO (open)     +6.8 ps      --           +2.4 ps  0          0 
   on the extracted SPEF. The ECO stage's route of five g_lane0 clock nets
   after its guard's resize held 6 markers from its 3rd to its 16th pass
   when it was stopped at 02:36 UTC. Not a release.
+* r18b: r18's clone moved to 0ff2b58 (the clock-window mend answering
+  only sinks outside 270 to 350 ps), then ``make eco gds`` and the whole
+  signoff run with the own checks on r18's routed database, at three
+  threads (record r19_clean_build, last section). The ECO stage passed the
+  database through; SIGNOFF PASS (29 passed); views-check failed on one
+  row. Its figures equal r19's.
+* r19: ``make signoff NUM_CORES=12`` in a clean clone of 0ff2b58, 03:39 to
+  07:41 UTC (record r19_clean_build): every database through fill equal to
+  r18's; the ECO stage changed nothing (window 278.1 to 345.7 ps as
+  routed); the trunk 97.9% of 612.3 um on M6 and M7; SIGNOFF PASS, 29
+  passed; every own check passes but views-check (the model of
+  ``scan_out[0]`` 10.9 ps optimistic at FF, over 10 ps). WNS and hold are
+  signoff's. Not a release.
+* r20: flow/port_buffers.tcl tried on r18's global placement, then the tree
+  and global route at three threads (record r20_output_buffers): every
+  output driven from within 13.2 um of its pin, no overflow, the trunk
+  98.3% on M6 and M7 at global route, the calibrated window 280.4 to 326.2
+  ps after 12 floor cells. WNS and hold are the global route's with the
+  platform's wire values. Not routed further.

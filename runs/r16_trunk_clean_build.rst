@@ -49,7 +49,8 @@ The M7 corridors hold no block metal (0 shapes in all five). Against r12
 (the release): the trunk net ran 136.7 um on M5, and M6 and M7 carried 14.0%
 of the 1,959.6 um under the rule, entry, trunk, taps and gate outputs
 together. The gate outputs stay on M4 and M5 as planned. The picture
-(``make picture-trunk`` on the same database) is doc/trunk_routed.png.
+(``make picture-trunk`` on the same database) was doc/trunk_routed.png at
+commit bf95344; run r19's picture has taken its place since.
 
 The window at the ECO stage's report pass
 -----------------------------------------
