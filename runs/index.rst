@@ -161,4 +161,5 @@ r20   3b7d65e-   global route   +17.5 ps GR  0            +9.7 ps  0          --
   output driven from within 13.2 um of its pin, no overflow, the trunk
   98.3% on M6 and M7 at global route, the calibrated window 280.4 to 326.2
   ps after 12 floor cells. WNS and hold are the global route's with the
-  platform's wire values. Not routed further.
+  platform's wire values. Its detailed route was stopped in the fourth
+  pass (2,061 markers after the third, r19 2,022).

@@ -65,5 +65,21 @@ region, since the placement changed; the worst path was not read.
 
 Judged at global route: no overflow, the trunk on M6 and M7, setup and hold
 met with the repair margins, the window inside 270 to 350 ps with margin at
-both ends, and every output driven from within 13.2 um of its pin. Not run:
-detailed route, the ECO stage, GDS, the views and views-check, signoff.
+both ends, and every output driven from within 13.2 um of its pin.
+
+Detailed route
+--------------
+
+``make route NUM_CORES=12`` on this global route ran from 07:49 UTC, alone
+on the machine once r19 had ended, and was stopped at 09:03 in its fourth
+pass so that the session's work could land:
+
+.. code-block:: text
+
+    pass 0   26,127 markers (r19: 25,937)   20 min 43 s
+    pass 1    3,112 markers (r19:  2,853)   24 min 10 s
+    pass 2    2,061 markers (r19:  2,022)   14 min 59 s
+    pass 3    493 at 90% of the pass when stopped (r19 ended the pass at 56)
+
+Not run: the rest of detailed route, the ECO stage, GDS, the views and
+views-check, signoff.

@@ -56,7 +56,7 @@ been run to global route (r20) and not yet built through.
 | RTL against netlist | every output and register | `rtl` passes | passes (87 of 40,854 points rest on random cycles) |
 | coverage | 90% lines and branches | 97.6% and 95.3% | the same |
 | mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 80.0% (16 of 20) | the same |
-| hand-off views | read back, models within 10 ps of flat timing | views-check 29 of 29 (largest optimism 9.7 ps) | **fails**: 28 of 29, 10.9 ps at `scan_out[0]` (FF setup) |
+| hand-off views | read back; models at most 10 ps optimistic against flat timing (the project's own limit) | views-check 29 of 29 (largest optimism 9.7 ps) | **fails**: 28 of 29, 10.9 ps at `scan_out[0]` (FF setup) |
 
 ## What is closed and what is open
 
@@ -79,8 +79,9 @@ Open:
   optimistic at FF (limit 10 ps), because 112 of the 365 outputs have their
   driving cell more than 20 um from the pin (140 um there). Main now moves each
   output's buffer to its pin after global placement (flow/port_buffers.tcl,
-  tried to global route in run r20); a clean build with it is the next
-  step toward release 1.1.
+  run r20 to global route and three passes of detailed route, its markers
+  per pass within 10% of r19's); a clean build with it is the next step
+  toward release 1.1.
 * Margins on r19: setup +6.8 ps, hold +2.4 ps at FF, worst slew 316.1 ps
   against 320 ps.
 * The ECO stage's default route passes over every tile: on r18 it held 6
