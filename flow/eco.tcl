@@ -8,7 +8,9 @@
 #   - setup misses and max-slew pins by threshold-voltage swaps, which keep
 #     every wire;
 #   - then, with ECO_MEND = 2, what the swaps leave: clock pins later than
-#     the window (by stronger clock buffers below the gates), slew (by a
+#     the window (by stronger clock buffers below the gates), clock pins
+#     over the typical corner's clock slew ceiling (by a stronger leaf
+#     buffer, timed in a session of its own), slew (by a
 #     split of the net), setup and hold (by repair_timing), with only new
 #     and resized cells moving in legalisation; the detailed router's
 #     leftover markers (5_route_drc.rpt) and the signoff markers listed in
@@ -189,6 +191,52 @@ proc eco_clock {label} {
 }
 set late_clock [eco_clock routed]
 
+# CLOCK SLEW
+# The sign-off holds every register and macro clock pin to 60 ps of slew at
+# the typical corner, which this session does not load, so a session of its
+# own times them (flow/eco_clock_slew.tcl). Pins over a ceiling 1 ps inside
+# that limit are mended by the first stronger drive of their leaf buffer
+# that takes its whole net under the ceiling, as the child session times it
+# on the routed parasitics. On r21, BUFx8 leaf clkbuf_leaf_1_clk_lane1_part1
+# (31 pins) read 62.8 ps at u_lane1.u_trigger.prev_q[20], 58.3 ps with
+# BUFx12f.
+set clock_slew_ceiling 59.0
+proc eco_clock_slew {label odb spef resize} {
+  set file $::env(REPORTS_DIR)/5_eco_clock_slew_$label.rpt
+  set status [catch {exec env ECO_SLEW_ODB=$odb ECO_SLEW_SPEF=$spef ECO_SLEW_OUT=$file \
+      ECO_SLEW_CEILING=$::clock_slew_ceiling ECO_SLEW_RESIZE=$resize \
+      ECO_SLEW_LIBS=[concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
+      openroad -exit -no_splash -threads 4 [file join $::env(FLOW_DIR) eco_clock_slew.tcl] \
+      -log $::env(REPORTS_DIR)/5_eco_clock_slew_$label.log} message]
+  if {$status || ![file exists $file]} {
+    error "ECO: the clock slew session failed ($message); see $::env(REPORTS_DIR)/5_eco_clock_slew_$label.log"
+  }
+  set f [open $file]
+  set lines [split [string trim [read $f]] "\n"]
+  close $f
+  set resizes {}
+  set worst ""
+  foreach line $lines {
+    set words [split $line " "]
+    switch -- [lindex $words 0] {
+      worst { set worst $words }
+      resize { lappend resizes [lrange $words 1 end] }
+      pin {}
+      default { error "ECO: unreadable line '$line' in $file" }
+    }
+  }
+  if {$worst eq ""} {
+    error "ECO: no worst clock slew in $file"
+  }
+  eco_note [format "%-8s clock slew at TT: worst %s ps at %s, %d pins over %.1f ps" \
+    $label [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] $::clock_slew_ceiling]
+  if {$resize && [lindex $worst 3] > 0 && [llength $resizes] == 0} {
+    error "ECO: clock pins over the slew ceiling but no driver named in $file"
+  }
+  return $resizes
+}
+set clock_slew [eco_clock_slew routed $::env(RESULTS_DIR)/5_3_fillcell.odb $spef 1]
+
 # SIGNOFF MARKERS
 # flow/eco_markers.txt lists markers that signoff's DRC found on an earlier
 # run of this same layout and that the detailed router does not model, one a
@@ -214,7 +262,7 @@ if {[file exists $marker_file]} {
 eco_note "signoff markers listed: [llength $signoff_markers]"
 
 if {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && $markers == 0
-    && [llength $late_clock] == 0 && [llength $signoff_markers] == 0} {
+    && [llength $late_clock] == 0 && [llength $signoff_markers] == 0 && [llength $clock_slew] == 0} {
   eco_note "nothing to mend: the database passes through"
   close $out
   exit
@@ -459,13 +507,13 @@ lassign [eco_timing swapped] setup hold
 set slew_pins [eco_slew swapped]
 
 set mended [expr {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && $markers == 0
-  && [llength $late_clock] == 0 && [llength $signoff_markers] == 0}]
+  && [llength $late_clock] == 0 && [llength $signoff_markers] == 0 && [llength $clock_slew] == 0}]
 
 # The swaps go into the router's own database, which still holds its
 # patches, and the wires on every swapped cell's pins are compared.
 if {$::env(ECO_MEND) == 1} {
-  if {[llength $late_clock] > 0 || [llength $signoff_markers] > 0} {
-    eco_note "left for ECO_MEND = 2: [llength $late_clock] late clock pins, [llength $signoff_markers] signoff markers"
+  if {[llength $late_clock] > 0 || [llength $signoff_markers] > 0 || [llength $clock_slew] > 0} {
+    eco_note "left for ECO_MEND = 2: [llength $late_clock] late clock pins, [llength $signoff_markers] signoff markers, [llength $clock_slew] leaf buffers over the clock slew ceiling"
   }
   set router_db [odb::dbDatabase_create]
   odb::read_db $router_db $::env(RESULTS_DIR)/5_3_fillcell.odb
@@ -651,6 +699,27 @@ while {[llength $late_clock] > 0 && $clock_steps < 20} {
     [$best getName] $old_name [[$best getMaster] getName] $best_high]
   incr clock_steps
   lassign [clock_window] low high late_clock
+}
+
+# CLOCK SLEW MEND
+# Each leaf buffer that the clock slew session named takes the drive it
+# found; it moves in legalisation and its nets are routed again.
+foreach entry $clock_slew {
+  lassign $entry name master slew
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: clock slew driver $name not found"
+  }
+  if {$master eq "NULL"} {
+    eco_note "clock slew: $name has no stronger drive that takes its pins under $clock_slew_ceiling ps, left"
+    continue
+  }
+  set old_name [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setPlacementStatus PLACED
+  lappend clock_resized $name
+  eco_note [format "clock slew: %s %s -> %s, worst pin of its net %s ps at TT on the routed wires" \
+    $name $old_name $master $slew]
 }
 set late_clock [eco_clock "clock"]
 lassign [eco_timing clock] setup hold
@@ -1049,4 +1118,5 @@ eco_extract $::env(RESULTS_DIR)/5_eco_mended.spef
 eco_timing mended
 eco_slew mended
 eco_clock mended
+eco_clock_slew mended $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco_mended.spef 0
 close $out
