@@ -1061,8 +1061,29 @@ if {$hold} {
   }
   eco_note "held route: [exec grep -c {} $hold_dir/nets.txt] nets routed in a session of their own, [regexp -inline {[0-9]+ nets held as fixed wiring} [exec grep {ECO hold:} $hold_dir/route.log]]"
 } else {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  # The router can stop in its first pass with DRT-1231 on a pin of a net
+  # that was not touched (r22: the scan enable pin of a flop far from the
+  # one resized buffer). That net loses its wire as well, and the route
+  # starts again, at most five times.
+  set access_retries 0
+  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || $access_retries >= 5} {
+      error "ECO: detailed route failed: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: detailed route failed on $pin_name, whose cell is not found: $message"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set dirty [$net getName] 1
+    incr access_retries
+    eco_note "detailed route stopped: $pin_name has no access point; [$net getName] loses its wire, route again"
+  }
 }
 
 foreach keep_out $keep_outs {
