@@ -277,7 +277,7 @@ eco:
 		. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=0 openroad -exit -no_splash -threads $(NUM_CORES) \
 			$(CURDIR)/flow/eco.tcl -log $(LAYOUT_LOGS)/5_4_eco_report.log; \
 	fi
-	. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=$(ECO_MEND) ECO_HOLD=$(ECO_HOLD) openroad -exit -no_splash -threads $(NUM_CORES) \
+	. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=$(ECO_MEND) ECO_HOLD=$(ECO_HOLD) ECO_LOG=$(LAYOUT_LOGS)/5_4_eco.log openroad -exit -no_splash -threads $(NUM_CORES) \
 		$(CURDIR)/flow/eco.tcl -log $(LAYOUT_LOGS)/5_4_eco.log
 	$(ORFS_LAYOUT) do-5_route.sdc
 

@@ -1062,13 +1062,23 @@ if {$hold} {
   eco_note "held route: [exec grep -c {} $hold_dir/nets.txt] nets routed in a session of their own, [regexp -inline {[0-9]+ nets held as fixed wiring} [exec grep {ECO hold:} $hold_dir/route.log]]"
 } else {
   # The router can stop in its first pass with DRT-1231 on a pin of a net
-  # that was not touched (r22: the scan enable pin of a flop far from the
-  # one resized buffer). That net loses its wire as well, and the route
-  # starts again, at most five times.
+  # that was not touched (r22, twice: the scan enable pin of a flop far from
+  # the one resized buffer). That net loses its wire as well, and the route
+  # starts again, at most five times. The error's message holds only the
+  # code, so the pin is read from the stage's log (ECO_LOG, set by the
+  # Makefile). This path has not yet run to its end on any build.
   set access_retries 0
   while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || $access_retries >= 5} {
+    set pin_name ""
+    if {[string match *DRT-1231* $message] && [info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
+      set f [open $::env(ECO_LOG)]
+      foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $f]] {
+        set pin_name $name
+      }
+      close $f
+    }
+    if {$pin_name eq "" || $access_retries >= 5} {
       error "ECO: detailed route failed: $message"
     }
     set slash [string last / $pin_name]
