@@ -8,10 +8,11 @@ and the power behind the static IR budget depends on how long the regional
 gates stay shut. The sign-off checks judge the outcome (routing, timing, IR),
 and the analyses below show where each risk stands. Each is a script under
 scripts/analysis with a make target that writes a short excerpt to
-build/analysis/RUN. The figures come from run r11, the release layout,
+build/analysis/RUN. The figures come from run r11, the release 1.0 layout,
 built by ``make signoff`` in a clean checkout of commit fefa6c2 (run record
-"r11: the release build"). The targets ran in that checkout on its own
-layout folder:
+"r11: the release build"), unless a paragraph names another run; the
+crossbar congestion is run r21's. For r11 the targets ran in that checkout
+on its own layout folder:
 
 .. code-block:: sh
 
@@ -74,7 +75,14 @@ M6 and M7 first (flow/trunk_route.tcl). On run r16's routed database
 carry 97.6% of the trunk's 614.5 um: clk_core 28.1 of 28.4 um, the trunk
 net 137.2 um on M7, the taps 423.9 um on M6 and 9.0 um on M7 of 443.8 um,
 the rest pin access. The gate outputs stay on M4 and M5 as planned, and the
-corridors hold no block metal. That layout is not signed off.
+corridors hold no block metal. That layout is not signed off. On run r21,
+the clean build of commit 3b2cfa4 (``make trunk-wire ANALYSIS_RUN=r21``
+with ``ANALYSIS_LAYOUT`` naming its layout folder), M6 and M7 carry 98.0%
+of the trunk's 612.8 um: clk_core 28.1 of 28.4 um, the trunk net 137.1 um
+on M7, the taps 425.8 um on M6 and 8.3 um on M7, and the corridors hold no
+block metal, with 4,711.9 um of routed M7 (644 shapes) and the 2,340
+supply shapes outside them. r21 is not signed off either (its clock slew
+at the typical corner fails; Salekhard-TBR releases, Toward release 1.1).
 
 The same script counts block metal on M7 in each corridor, taking the
 corridors from the M7 blockages in the database: routed wires and vias of
@@ -114,43 +122,61 @@ height of the bank row.
 ============ ================= ===== ===== ===== ===== ===== ===== ========
 region       x (um)            M2    M3    M4    M5    M6    M7    over 80%
 ============ ================= ===== ===== ===== ===== ===== ===== ========
-crossbar     76.342 - 82.342   57.6% 65.8% 34.7% 56.1% 22.4% 12.1% 3.7%
-channel 0    82.342 - 88.342   16.0% 35.1% 22.5% 45.8% 34.4% 14.6% 1.4%
-channel 1    109.072 - 115.072 2.3%  15.4% 3.7%  12.0% 43.9% --    0.2%
-channel 2    135.748 - 141.748 6.8%  6.6%  2.8%  20.5% 36.9% 0.0%  0.2%
-channel 3    162.478 - 168.478 5.0%  11.1% 2.9%  26.4% 33.5% --    0.1%
-over banks   90.342 - 187.198  38.4% 0.8%  0.0%  6.0%  44.3% 1.3%  0.6%
-core         2.160 - 229.932   51.8% 38.9% 36.5% 15.3% 27.5% 2.4%  4.6%
+crossbar     76.342 - 82.342   60.8% 66.7% 33.6% 54.9% 19.8% 12.7% 5.7%
+channel 0    82.342 - 88.342   16.1% 40.1% 22.9% 42.8% 32.1% 13.3% 1.5%
+channel 1    109.072 - 115.072 2.2%  14.4% 2.9%  10.0% 44.0% --    0.1%
+channel 2    135.748 - 141.748 6.5%  5.0%  2.3%  20.1% 38.1% 2.2%  0.3%
+channel 3    162.478 - 168.478 5.5%  11.8% 3.1%  25.1% 33.6% --    0.0%
+over banks   90.342 - 187.198  23.1% 2.6%  0.0%  5.7%  44.3% 2.0%  0.6%
+core         2.160 - 229.932   53.7% 39.2% 35.9% 15.1% 27.2% 2.4%  5.2%
 ============ ================= ===== ===== ===== ===== ===== ===== ========
 
-The last column is the share of edges in the region, on all layers, whose
-usage over a 3 x 3 cell neighbourhood passes 80%. Channels 1 and 3 lie inside
+These are run r21's figures, the clean build of commit 3b2cfa4 (``make
+congestion ANALYSIS_RUN=r21 ANALYSIS_LAYOUT=<r21's layout folder>``). The
+last column is the share of edges in the region, on all layers, whose usage
+over a 3 x 3 cell neighbourhood passes 80%. Channels 1 and 3 lie inside
 corridors 2 and 3, so they have no M7 track.
 
 Over the whole die this count agrees with the router's own final congestion
-report: demand within 2% on every layer, and usage 49.4, 37.4, 35.5, 14.8,
-26.7 and 2.2% on M2 to M7 against the router's 49.4, 40.7, 35.8, 16.8, 28.6
-and 2.4%. The capacity model gives up to 11% more tracks than the router on M3
-and M5, so the figures above may read a few percent low on those layers. The
-router reported no overflow on r11.
+report: demand within 3% on every layer, and usage 51.2, 37.6, 34.9, 14.5,
+26.3 and 2.3% on M2 to M7 against the router's 49.5, 40.6, 35.9, 16.9, 28.7
+and 2.4%. The capacity model gives up to 11% more tracks than the router on
+M3 and M5, so the figures above may read a few percent low on those layers.
+The router reported no overflow on r21.
 
-The crossbar column is the fullest region of the block on M2, M3 and M5: 58%,
-66% and 56%, against 52%, 39% and 15% over the core. Its share of edges
-above 80% is 3.7%, below the core's 4.6%, so its hot edges are no denser
-than the block's as a whole. Channel 0, next to it, follows on M5 (46%).
-The wires from the banks run west over the banks on M6 (44%) as planned, and
-the channels of banks 1 to 3 carry little below M5.
+The crossbar column is the fullest region of the block on M2, M3 and M5:
+61%, 67% and 55%, against 54%, 39% and 15% over the core. Its share of
+edges above 80% is 5.7%, about the core's 5.2%, so its hot edges are no
+denser than the block's as a whole. Channel 0, next to it, follows on M5
+(43%). The wires from the banks run west over the banks on M6 (44%) as
+planned, and the channels of banks 1 to 3 carry little below M5.
+
+The same count on release 1.0's global route (r11) and on r19's, the
+clean build before r21 with the trunk on M6 and M7 and the output buffers
+where placement left them, differs by a few points at most:
+
+============ ============================= =============================
+region       r11: M2, M3, M5, over 80%     r19: M2, M3, M5, over 80%
+============ ============================= =============================
+crossbar     57.6%, 65.8%, 56.1%, 3.7%     58.8%, 70.8%, 53.9%, 6.6%
+channel 0    16.0%, 35.1%, 45.8%, 1.4%     15.7%, 34.7%, 42.0%, 1.0%
+over banks   38.4%, 0.8%, 6.0%, 0.6%       26.7%, 1.2%, 5.6%, 0.5%
+core         51.8%, 38.9%, 15.3%, 4.6%     53.6%, 39.3%, 14.8%, 5.1%
+============ ============================= =============================
+
+M7 over the core stays at 2.4 to 2.5% in all three, with the trunk's 137
+um spine on M7 in r19 and r21 and none in r11.
 
 .. figure:: congestion.png
 
-   Global-route usage of run r11, M2, M3 and M4 above, M5, M6 and M7 below,
+   Global-route usage of run r21, M2, M3 and M4 above, M5, M6 and M7 below,
    north up. Dark blue is empty, green to yellow to red rises to full, white
    is over full in this count, grey has no free track (macros, corridors).
    The crossbar column, the four channels and the four banks are outlined in
    black.
 
 The white spots on M2 and M6 are edges where this count finds fewer free
-tracks than the router did, since the router found no overflow on r11.
+tracks than the router did, since the router found no overflow on r21.
 
 Workload power and static IR
 ----------------------------
@@ -249,3 +275,8 @@ What was not run
   (VDD 13.70 mV, 1.96%; VSS 14.18 mV, 2.03%, at the same node). Signoff's
   power is 62.81 mW on r12 against s11's 62.82 mW. The congestion target
   was not run on r12: it reads the global route, which is r11's.
+* On run r21 (clean build of 3b2cfa4, not signed off) ``make power
+  ANALYSIS_RUN=r21`` with ``ANALYSIS_LAYOUT`` naming its layout folder
+  gives 46.727 mW (clk_core 17.822 mW), 38.928 mW with the required macro
+  figures, and the same worst nodes: VDD 13.70 mV (1.96%), VSS 14.18 mV
+  (2.03%). Signoff's power on r21 is 62.77 mW.

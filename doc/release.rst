@@ -168,11 +168,19 @@ Toward release 1.1
 ==================
 
 Release 1.1 is to carry the clk_core trunk on M6 and M7 as the plan draws it,
-with the clock window met by the tree itself. It is not released. Its clean
-build, run r19 at commit 0ff2b58, ended SIGNOFF PASS (29 passed) with the
-trunk 97.9% on M6 and M7 and the window met before any mend, but one of the
-project's own checks failed: views-check, on one row of 29 (the timing
-model of ``scan_out[0]`` 10.9 ps optimistic at FF against 10 ps; below).
+with the clock window met by the tree itself. It is not released. Two clean
+builds came close:
+
+* r19 at commit 0ff2b58 ended SIGNOFF PASS (29 passed) with the trunk 97.9%
+  on M6 and M7 and the window met before any mend, but views-check, one of
+  the project's own checks, failed on one row of 29: the timing model of
+  ``scan_out[0]`` 10.9 ps optimistic at FF against 10 ps, its output buffer
+  140 um from the pin (below).
+* r21 at commit 3b2cfa4, with every output's buffer moved to its pin,
+  passed every own check (views-check's largest optimism 1.0 ps), but
+  signoff failed ``clocks``: 62.776 ps of clock slew at the typical corner
+  on five pins of one leaf net, against 60 ps (below).
+
 Release 1.0 stays the release until a clean build passes every check.
 
 What changed on main from 1.0
@@ -211,9 +219,17 @@ Each change answers a cause recorded in runs r15 to r19:
   (doc/trunk_routed.png).
 * flow/eco_markers.txt no longer lists r11's V1.S.2 marker, which the new
   layout does not have and on which r16's ECO stage stopped.
+* Each output's buffer lies against the core edge at its pin
+  (flow/port_buffers.tcl, after global placement, from commit 3b7d65e), so
+  that the hand-off timing model, which leaves out the wire's resistance
+  after the last buffer, stays close to flat timing (r19, below).
+* The ECO stage times clock slew at the typical corner in a session of its
+  own, as signoff does, and gives a leaf over 59 ps the first stronger
+  buffer that takes its net under that (flow/eco_clock_slew.tcl, commit
+  2042bcb, after r21).
 
-Clean build at 0ff2b58
-----------------------
+Clean build at 0ff2b58 (r19)
+----------------------------
 
 Run r19 (record runs/r19_clean_build.rst): ``make signoff NUM_CORES=12`` in
 a fresh clone of commit 0ff2b58, with build/ a link to an empty folder and
@@ -249,57 +265,61 @@ Before and after
 ----------------
 
 Release 1.0 from r12 and s12 (the trunk's layers from r11's table, whose
-layout r12 changed only in the ECO stage's eight nets); main from r19.
+layout r12 changed only in the ECO stage's eight nets); main from r21, the
+clean build of 3b2cfa4 (record runs/r21_clean_build.rst; r19's figures are
+in its own record).
 
 =============================== ================================ ================================
-figure                          1.0 (r12, 7ff7b86)               main (r19, 0ff2b58)
+figure                          1.0 (r12, 7ff7b86)               main (r21, 3b2cfa4)
 =============================== ================================ ================================
-trunk wire (entry, trunk, taps) 613.4 um: M2 1.3, M3 2.8, M4      612.3 um: M2 2.0, M3 2.1, M4
-per layer                       216.0, M5 156.9, M6 236.4, M7     4.8, M5 3.7, M6 448.9, M7 150.9;
-                                0.0; 38.5% on M6 and M7 (r11)     97.9% on M6 and M7
-all 20 nets under the trunk     14.0% of 1,959.6 um on M6 and M7  32.5% of 1,967.6 um (the gate
-rule                                                              outputs stay on M4 and M5)
-gate CLK, late, SS / FF         g_fill 77.5, g_stage 90.8,       g_fill 79.3 / 50.3, g_stage
-                                g_select 104.1, g_lane1 109.2,   87.4 / 59.3, g_select 100.4 /
-                                g_lane0 116.2, clone 118.9,      71.2, g_lane1 104.8 / 75.2,
-                                g_lane2 124.2, g_config 111.4    g_lane0 109.3 / 79.5, clone
-                                ps at SS; FF not recorded        108.1 / 78.0, g_lane2 113.2 /
-                                                                 82.9, g_config 103.7 / 74.6 ps
-insertion per region, SS        g_lane0 295.9-329.9, g_lane1     g_lane0 287.7-345.7, g_lane1
-(routed, SPEF)                  279.8-326.2, g_lane2             278.1-309.7, g_lane2
-                                294.2-329.1, g_stage             279.6-318.5, g_stage
-                                285.4-312.7, g_fill              281.2-323.1, g_fill
-                                286.8-316.0, g_select            285.7-296.5, g_select
-                                287.9-309.1, g_config            283.3-289.7, g_config
-                                300.8-327.7, ungated             294.3-307.1, ungated
-                                282.7-317.5 ps                   280.5-308.3 ps
-all sinks, skew                 279.8-329.9 ps, 50.1 ps, after   278.1-345.7 ps, 67.7 ps, as
+trunk wire (entry, trunk, taps) 613.4 um: M2 1.3, M3 2.8, M4      612.8 um: M2 1.2, M3 2.6, M4
+per layer                       216.0, M5 156.9, M6 236.4, M7     4.9, M5 3.2, M6 449.5, M7 151.4;
+                                0.0; 38.5% on M6 and M7 (r11)     98.0% on M6 and M7
+all nets under the trunk rule   14.0% of 1,959.6 um on M6 and M7  35.2% of 1,958.9 um (the gate
+                                                                  outputs stay on M4 and M5)
+gate CLK, late, SS / FF         g_fill 77.5, g_stage 90.8,       g_fill 78.0 / 49.5, g_stage
+                                g_select 104.1, g_lane1 109.2,   86.3 / 58.7, g_select 99.7 /
+                                g_lane0 116.2, clone 118.9,      71.2, g_lane1 103.2 / 74.3,
+                                g_lane2 124.2, g_config 111.4    g_lane0 108.4 / 79.1, clone
+                                ps at SS; FF not recorded        106.8 / 77.4, g_lane2 112.6 /
+                                                                 82.8, g_config 102.2 / 73.7 ps
+insertion per region, SS        g_lane0 295.9-329.9, g_lane1     g_lane0 283.5-343.2, g_lane1
+(routed, SPEF)                  279.8-326.2, g_lane2             279.5-311.8, g_lane2
+                                294.2-329.1, g_stage             281.3-314.6, g_stage
+                                285.4-312.7, g_fill              280.2-320.1, g_fill
+                                286.8-316.0, g_select            284.7-296.3, g_select
+                                287.9-309.1, g_config            282.8-290.4, g_config
+                                300.8-327.7, ungated             289.0-305.2, ungated
+                                282.7-317.5 ps                   277.7-308.6 ps
+all sinks, skew                 279.8-329.9 ps, 50.1 ps, after   277.7-343.2 ps, 65.6 ps, as
                                 the ECO's window mend (r11 as    routed (the report pass, before
                                 routed: up to 356.2 ps)          any mend)
-gate-enable slacks              32 of 32, least 178.8 ps         32 of 32, least 177.1 ps
+gate-enable slacks              32 of 32, least 178.8 ps         32 of 32, least 180.5 ps
                                 (g_config hold FF)               (g_config hold FF)
-setup at SS                     +18.5 ps                         +6.8 ps
-hold at SS / FF                 +9.1 / +9.3 ps                   +6.7 / +2.4 ps
-clock slew at TT                55.6 ps (limit 60)               57.0 ps
-wire length                     670,040 um                       670,278 um
-power (workload, TT)            62.814 mW, IR 2.05%              62.780 mW, IR 2.05%
-detailed route                  0 markers after 7 passes         0 markers after 7 passes, 1 h 32 min
-ECO stage                       2 clock buffers resized (window  nothing: no miss, no marker, the
-                                mend), net10817 split (slew),    window met, so the router's
-                                r11's V1.S.2 marker routed       database passes through; no
-                                away; 8 nets routed, 152 other   trunk net touched
+setup at SS                     +18.5 ps                         +7.4 ps
+hold at SS / FF                 +9.1 / +9.3 ps                   +19.2 / +6.5 ps
+clock slew at TT                55.6 ps (limit 60)               62.8 ps, fails (5 pins)
+wire length                     670,040 um                       670,526 um
+power (workload, TT)            62.814 mW, IR 2.05%              62.768 mW, IR 2.05%
+detailed route                  0 markers after 7 passes         0 markers after 7 passes, 1 h 20 min
+ECO stage                       2 clock buffers resized (window  2 threshold swaps (setup and
+                                mend), net10817 split (slew),    hold), no wire changed, no
+                                r11's V1.S.2 marker routed       trunk net touched; it did not
+                                away; 8 nets routed, 152 other   time clock slew at TT then
                                 nets moved by the route
-views-check                     29 of 29, largest optimism       28 of 29: 10.9 ps at
-                                9.7 ps (scan_out[2], FF setup)   scan_out[0], FF setup (over 10)
-signoff                         PASS, 28 passed (lock not        PASS, 29 passed (lock judged)
-                                judged in the clone)
+views-check                     29 of 29, largest optimism       29 of 29, largest optimism
+                                9.7 ps (scan_out[2], FF setup)   1.0 ps (phy0_tx_data[0], SS)
+signoff                         PASS, 28 passed (lock not        FAIL, 28 passed, clocks failed
+                                judged in the clone)             (lock judged)
 =============================== ================================ ================================
 
-Seven of the eight gates see their clock 3.4 to 11.0 ps earlier at SS with
-the trunk on M6 and M7 (g_lane2 124.2 to 113.2 ps), g_fill 1.8 ps later,
-and the padding below the gates aims at the same window as before. Setup and hold keep less margin than in 1.0:
-the ECO stage no longer mends anything, and r19's least setup (+6.8 ps)
-and hold (+2.4 ps at FF) are the route's own.
+Seven of the eight gates see their clock 4.4 to 12.1 ps earlier at SS with
+the trunk on M6 and M7 (the lane 1 clone 118.9 to 106.8 ps), g_fill 0.5 ps
+later,
+and the padding below the gates aims at the same window as before. Setup
+keeps less margin than in 1.0: the ECO stage no longer mends the window,
+and r21's least setup (+7.4 ps) comes from the route and two threshold
+swaps.
 
 Why views-check fails, and what is being done
 ---------------------------------------------
@@ -332,15 +352,48 @@ from a buffer at the pin. flow/port_buffers.tcl, after global placement,
 moves each output's buffer that lies more than 10 um from its pin against
 the core edge at the pin, before the repair that buffers the inner net that
 grows. Run r20 tried it on r18's placement through the tree and global
-route (record runs/r20_output_buffers.rst); a clean build with it through
-signoff is the next step toward 1.1.
+route (record runs/r20_output_buffers.rst), and the clean build r21 with
+it found every output's model within 1.0 ps of flat timing (below).
+
+Clean build at 3b2cfa4 (r21)
+----------------------------
+
+Run r21 (record runs/r21_clean_build.rst): ``make signoff NUM_CORES=12`` in
+a fresh clone of commit 3b2cfa4, with build/ a link to an empty folder and
+the locked limits beside the checkout, from 10:31:26 to 13:45:37 UTC on
+2026-12-23 (3 h 14 min), every stage at 12 threads, exit status 2:
+
+.. code-block:: text
+
+    SIGNOFF FAIL tbr (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  clocks       26 of 28 items passed
+          fail slew/func/TT: 62.776 ps (at most 60), u_lane1.u_trigger.prev_q[20]$_DFFE_PP_/CLK; 5 of 13084 pins over
+          fail slew/shift/TT: 62.776 ps (at most 60), u_lane1.u_trigger.prev_q[20]$_DFFE_PP_/CLK; 5 of 13084 pins over
+    figures: synth_cells=84175 cell_area_um2=12633 wire_length_um=6.7053e+05 power_mw=62.768
+             setup_slack_ns=0.007429 hold_slack_ns=0.006464
+
+Every own check passes, views-check with 29 of 29 rows and a largest
+optimism of 1.0 ps. The five pins are the far loads of one leaf,
+``clknet_leaf_1_clk_lane1_part1``, a BUFx8 (SLVT, the strongest threshold)
+on 31 clock pins. The ECO stage did not see it: its session loads the slow
+and fast corners, and its slew check is the Liberty limit, not the
+sign-off's 60 ps on clock pins at TT. Commit 2042bcb adds that check in a
+session with the typical corner alone (flow/eco_clock_slew.tcl), which
+reads the same 62.776 ps on r21's SPEF and finds BUFx12f the first drive
+that takes the net under a ceiling of 59 ps (58.3 ps); the stage then
+resizes the leaf, lets it move in legalisation and routes its two nets
+again. On r21's databases (run r22, same record) that route stopped with
+DRT-1231 on a pin of a net it had not touched, and no GDS followed.
 
 Open before 1.1
 ---------------
 
-* views-check: 10.9 ps model optimism at ``scan_out[0]`` (r19), the output
-  buffers far from their pins; the fix is on main and not yet built through.
-* Setup +6.8 ps and hold +2.4 ps at FF (r19) leave little margin; the 1.0
+* Clock slew at TT: 62.8 ps on five pins of one leaf net in r21, against
+  60 ps. The ECO stage's mend for it (2042bcb) sized the leaf on r21's
+  databases (run r22), but its route stopped twice with DRT-1231 on an
+  untouched scan-enable pin; the retry that takes such a net out and
+  routes again is on main and has not run. No clean build with either.
+* Setup +7.4 ps and hold +6.5 ps at FF (r21) leave little margin; the 1.0
   release had +18.5 and +9.1 ps after its ECO stage.
 * The ECO stage's default route passes over every tile; on r18 it held 6
-  markers on five clock nets. r19 needed no route.
+  markers on five clock nets. r19 and r21 needed no route.

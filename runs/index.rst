@@ -34,6 +34,8 @@ r18   92d5420    ECO (open)     +6.8 ps      --           +2.4 ps  0          0 
 r18b  0ff2b58    signoff (r18)  +6.8 ps      0            +2.4 ps  0          0     12,630       84,175
 r19   0ff2b58    GDS (clean)    +6.8 ps      0            +2.4 ps  0          0     12,630       84,175
 r20   3b7d65e-   global route   +17.5 ps GR  0            +9.7 ps  0          --    --           84,175
+r21   3b2cfa4    GDS (clean)    +7.4 ps      0            +6.5 ps  0          0     12,633       84,175
+r22   2042bcb+   ECO (stopped)  +7.4 ps      --           +6.5 ps  --         --    --           84,175
 ===== ========== ============== ============ ============ ======== ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -163,3 +165,18 @@ r20   3b7d65e-   global route   +17.5 ps GR  0            +9.7 ps  0          --
   ps after 12 floor cells. WNS and hold are the global route's with the
   platform's wire values. Its detailed route was stopped in the fourth
   pass (2,061 markers after the third, r19 2,022).
+* r21: ``make signoff NUM_CORES=12`` in a clean clone of 3b2cfa4, 10:31 to
+  13:46 UTC (3 h 14 min; record r21_clean_build): every output's buffer at
+  its pin, no overflow, the trunk 98.0% of 612.8 um on M6 and M7, the
+  window met as routed (277.7 to 343.2 ps, skew 65.6 ps), the ECO stage
+  two threshold swaps and no route, every own check passing with
+  views-check's largest optimism 1.0 ps; SIGNOFF FAIL on ``clocks``: the
+  clock slew at TT is 62.776 ps on five pins of one leaf net (limit 60
+  ps). WNS and hold are signoff's. Not a release.
+* r22: r21's databases through fill in a clone of 2042bcb, whose ECO stage
+  times clock slew at TT in a session of its own and mends it by a
+  stronger leaf buffer (record r21_clean_build, last section): BUFx12f on
+  the leaf, 58.3 ps at TT on the routed wires, window and timing unchanged
+  (WNS and hold are the stage's, before its route). Its route stopped
+  twice with DRT-1231 on an untouched scan-enable pin, the second time at
+  d27f7a6, whose retry did not act. No GDS.

@@ -9,10 +9,10 @@ and four staging banks, reports every MPDU to the host queue manager, and is
 configured over a register ring. The block is `tbr_top`, flat, in ASAP7 at
 1.0 GHz, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![Routed tbr_top, run r19: staging banks in the middle, descriptor caches east, M6 straps and wires over the banks, M7 corridors free](doc/layout_routed.png)
+![Routed tbr_top, run r21: staging banks in the middle, descriptor caches east, M6 straps and wires over the banks, M7 corridors free](doc/layout_routed.png)
 
-The routed picture is the flow's own image from the final report of run r19
-(`make picture-routed`); doc/trunk_routed.png shows r19's clk_core trunk by
+The routed picture is the flow's own image from the final report of run r21
+(`make picture-routed`); doc/trunk_routed.png shows r21's clk_core trunk by
 layer (`make picture-trunk`), and doc/layout_placed.png the placement
 (`make picture`). Releases and their clean builds are in doc/release.rst,
 every run in runs/index.rst.
@@ -22,41 +22,41 @@ every run in runs/index.rst.
 The release is 1.0, commit 7ff7b86: its clean build r13 ended **SIGNOFF
 PASS** in modes `func` and `shift` with every own check passing, and
 `signoff run --release` passed; its figures are run r12's layout (equal to
-r13's), s12 the signoff run on it. Main holds the clk_core trunk on M6
-and M7 with a tree that meets its window by itself: its clean build r19 at
-commit 0ff2b58 (`make signoff NUM_CORES=12` in a fresh clone) ended
-**SIGNOFF PASS** (29 passed), but views-check, one of the own checks,
-failed on one row of 29, so it is not released (doc/release.rst, Toward
-release 1.1). The main column holds r19's figures. Since commit 3b7d65e main
-also moves each output's buffer to its pin, which answers that row; it has
-been run to global route (r20) and not yet built through.
+r13's), s12 the signoff run on it. Main holds the clk_core trunk on M6 and
+M7 with a tree that meets its window by itself, and each output's buffer at
+its pin. Its clean build r21 at commit 3b2cfa4 (`make signoff
+NUM_CORES=12` in a fresh clone, 3 h 14 min) passed every own check,
+views-check included, but ended **SIGNOFF FAIL**: the clock slew at the
+typical corner is 62.8 ps on five pins of one leaf net, against 60 ps. It
+is not released (doc/release.rst, Toward release 1.1). The main column
+holds r21's figures.
 
-| target | required | release 1.0 (r12 and s12, 7ff7b86) | main (r19, 0ff2b58) |
+| target | required | release 1.0 (r12 and s12, 7ff7b86) | main (r21, 3b2cfa4) |
 |---|---|---|---|
-| clk_core setup at SS | 1.0 GHz, slack >= 0 | met in both modes, extracted (+18.5 ps) | met (+6.8 ps) |
+| clk_core setup at SS | 1.0 GHz, slack >= 0 | met in both modes, extracted (+18.5 ps) | met (+7.4 ps) |
 | clk_fab / clk_phy / clk_ring setup at SS | 800 / 320 / 100 MHz | met | met |
-| hold at SS and FF | slack >= 0 | met in both modes (+9.1 ps at SS, +9.3 ps at FF) | met (+6.7 ps at SS, +2.4 ps at FF) |
-| slew | Liberty and SDC limits | met at every corner (worst 291.0 ps at SS, against 320 ps) | met (worst 316.1 ps at SS) |
+| hold at SS and FF | slack >= 0 | met in both modes (+9.1 ps at SS, +9.3 ps at FF) | met (+19.2 ps at SS, +6.5 ps at FF) |
+| slew | Liberty and SDC limits | met at every corner (worst 291.0 ps at SS, against 320 ps) | met (worst 299.2 ps at SS) |
 | word rate to the PHY | 1 word per clk_phy cycle | 1.0 (bench) | 1.0 |
 | TXVECTOR after end of trigger | at most 2,000 core cycles | 131 (bench) | 131 |
 | first word after grant | at most 8 core cycles | assertion in the lane, never fired | the same |
-| placed cells | about 50,000 | 84,175 synthesised standard cells (13,084 flops); 12,631 um2 of cell area | the same netlist; 12,630 um2 |
+| placed cells | about 50,000 | 84,175 synthesised standard cells (13,084 flops); 12,631 um2 of cell area | the same netlist; 12,633 um2 |
 | core outline | 3:2 at 53% | 227.772 x 152.010 um, 52.82%, frozen (r11) | the same |
 | M7 corridors | at least a third of the width, no block metal | 34.1%, no block shape and no routed shape on M7 in them | the same |
-| clk_core trunk on M6 and M7 | the plan's layers | 14.0% of the wire under the trunk rule; the trunk itself on M5 | 97.9% of the trunk's 612.3 um (`make trunk-wire`) |
-| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | 279.8 to 329.9 ps, skew 50.1 ps, after the ECO stage's window mend | 278.1 to 345.7 ps, skew 67.7 ps, as routed, no mend |
+| clk_core trunk on M6 and M7 | the plan's layers | 14.0% of the wire under the trunk rule; the trunk itself on M5 | 98.0% of the trunk's 612.8 um (`make trunk-wire`) |
+| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | 279.8 to 329.9 ps, skew 50.1 ps, after the ECO stage's window mend | 277.7 to 343.2 ps, skew 65.6 ps, as routed, no mend |
 | clk_core flops behind regional gates | at least 85% | 96.9% (9,779 of 10,091) | the same |
-| gate enable setup and hold, SS and FF | met, no exceptions | 32 of 32, least 178.8 ps | 32 of 32, least 177.1 ps |
-| SLVT share | at most 25% | 1.50% (1,373 of 91,597) | 1.52% (1,389 of 91,585) |
-| clock slew at TT | 60 ps | 55.6 ps | 57.0 ps |
+| gate enable setup and hold, SS and FF | met, no exceptions | 32 of 32, least 178.8 ps | 32 of 32, least 180.5 ps |
+| SLVT share | at most 25% | 1.50% (1,373 of 91,597) | 1.25% (1,145 of 91,598) |
+| clock slew at TT | 60 ps | 55.6 ps | **fails**: 62.8 ps on 5 of 13,084 pins, one leaf net |
 | global route overflow | none | none (r11) | none |
-| detailed route | no marker | 0 after seven passes, and 0 after the ECO stage's route of 8 nets | 0 after seven passes (1 h 32 min); the ECO stage routed nothing |
+| detailed route | no marker | 0 after seven passes, and 0 after the ECO stage's route of 8 nets | 0 after seven passes (1 h 20 min); the ECO stage swapped two cells and routed nothing |
 | static IR drop | within 3% per rail | 2.05% at 62.8 mW (workload, TT) | 2.05% at 62.8 mW |
 | DRC and LVS of the GDS | clean | no judged marker in the 77 windows the deck drew; LVS 7 of 7 (metal traced to the cells' pins, no device extraction on this kit) | the same |
-| RTL against netlist | every output and register | `rtl` passes | passes (87 of 40,854 points rest on random cycles) |
+| RTL against netlist | every output and register | `rtl` passes | passes (84 of 40,854 points rest on random cycles) |
 | coverage | 90% lines and branches | 97.6% and 95.3% | the same |
 | mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 80.0% (16 of 20) | the same |
-| hand-off views | read back; models at most 10 ps optimistic against flat timing (the project's own limit) | views-check 29 of 29 (largest optimism 9.7 ps) | **fails**: 28 of 29, 10.9 ps at `scan_out[0]` (FF setup) |
+| hand-off views | read back; models at most 10 ps optimistic against flat timing (the project's own limit) | views-check 29 of 29 (largest optimism 9.7 ps) | 29 of 29 (largest optimism 1.0 ps) |
 
 ## What is closed and what is open
 
@@ -69,27 +69,28 @@ the clock window, four-state reset, scan shift and capture, the hand-off
 views and their read-back, the analyses (doc/analyses.rst), lockstep on r12's
 netlists, and `make signoff` from a clean checkout with SIGNOFF PASS.
 
-Closed on main (r19, 0ff2b58, SIGNOFF PASS): the trunk on M6 and M7 (97.9%,
-at least 90% judged by `make trunk-wire`), and the clock window met by the
-tree as routed, before any mend, with the ECO stage changing nothing.
+Closed on main (r21, 3b2cfa4): the trunk on M6 and M7 (98.0%, at least 90%
+judged by `make trunk-wire`), the clock window met by the tree as routed,
+before any mend, and the hand-off models within 1.0 ps of flat timing with
+every output's buffer at its pin.
 
 Open:
 
-* views-check fails on r19: the timing model of `scan_out[0]` is 10.9 ps
-  optimistic at FF (limit 10 ps), because 112 of the 365 outputs have their
-  driving cell more than 20 um from the pin (140 um there). Main now moves each
-  output's buffer to its pin after global placement (flow/port_buffers.tcl,
-  run r20 to global route and three passes of detailed route, its markers
-  per pass within 10% of r19's); a clean build with it is the next step
-  toward release 1.1.
-* Margins on r19: setup +6.8 ps, hold +2.4 ps at FF, worst slew 316.1 ps
-  against 320 ps.
+* Clock slew at TT on r21: 62.8 ps on five pins of
+  `clknet_leaf_1_clk_lane1_part1` (limit 60 ps), so r21 is SIGNOFF FAIL.
+  The ECO stage now times clock slew at TT in a session of its own and
+  mends it with a stronger leaf buffer (flow/eco_clock_slew.tcl, commit
+  2042bcb; BUFx12f reads 58.3 ps on r21's wires). On r21's databases (run
+  r22) the stage's route then stopped twice with DRT-1231 on an untouched
+  scan-enable pin; main now takes that pin's net out and routes again,
+  which has not run yet. A clean build of main is the next step toward
+  release 1.1.
+* Margins on r21: setup +7.4 ps, hold +6.5 ps at FF.
 * The ECO stage's default route passes over every tile: on r18 it held 6
   markers on five clock nets; the held route (`ECO_HOLD=1`, r14) failed
   signoff's corner spacing with held neighbours.
 * Size: 84,175 synthesised standard cells against about 50,000.
 * Four surviving mutants (doc/verification.rst).
-* Congestion analysis not rerun since r11's global route.
 
 ## Using it
 
@@ -105,7 +106,7 @@ models.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | bench, coverage and mutants |
 | `make place` | synthesis, floorplan, grid and global placement into build/flow |
-| `make cts grt route eco gds` | clock tree, global route, detailed route, the ECO stage (`ECO_MEND=2`, the default: a report pass that extracts, then threshold swaps, the clock window mend, slew splits, the signoff markers listed in flow/eco_markers.txt and a route of the touched nets; `ECO_MEND=1` swaps only; `ECO_HOLD=1` routes the touched nets in a session of their own with every other wire held, flow/eco_hold.tcl; see flow/eco.tcl), fill and GDS in build/flow_cts, each from the database the one before saved |
+| `make cts grt route eco gds` | clock tree, global route, detailed route, the ECO stage (`ECO_MEND=2`, the default: a report pass that extracts, then threshold swaps, the clock window mend, stronger leaf buffers for clock slew at TT (timed in a session of its own, flow/eco_clock_slew.tcl), slew splits, the signoff markers listed in flow/eco_markers.txt and a route of the touched nets; `ECO_MEND=1` swaps only; `ECO_HOLD=1` routes the touched nets in a session of their own with every other wire held, flow/eco_hold.tcl; see flow/eco.tcl), fill and GDS in build/flow_cts, each from the database the one before saved |
 | `make eco-wire-check` | the held route's wire hand-back on a routed database (`WIRE_ODB=`): 400 wires replayed and read back equal, and a moved point seen |
 | `scripts/gds_compare.py A.gds B.gds` | two GDS files compared record by record with the library and cell dates left out |
 | `make views` | GDS, DEF, LEF abstract, Liberty per corner, netlists, SPEF, port SDC per mode and corner, and scan chains into build/handoff |
