@@ -390,9 +390,9 @@ Open before 1.1
 
 * Clock slew at TT: 62.8 ps on five pins of one leaf net in r21, against
   60 ps. The ECO stage's mend for it (2042bcb) sized the leaf on r21's
-  databases (run r22), but its route stopped twice with DRT-1231 on an
-  untouched scan-enable pin; the retry that takes such a net out and
-  routes again is on main and has not run. No clean build with either.
+  databases (run r22), but its route stopped three times with DRT-1231 on
+  an untouched scan-enable pin; the retry on main that is to take such a
+  net out and route again did not act. No clean build with either.
 * Setup +7.4 ps and hold +6.5 ps at FF (r21) leave little margin; the 1.0
   release had +18.5 and +9.1 ps after its ECO stage.
 * The ECO stage's default route passes over every tile; on r18 it held 6

@@ -1066,7 +1066,9 @@ if {$hold} {
   # the one resized buffer). That net loses its wire as well, and the route
   # starts again, at most five times. The error's message holds only the
   # code, so the pin is read from the stage's log (ECO_LOG, set by the
-  # Makefile). This path has not yet run to its end on any build.
+  # Makefile). On r22 it did not act either: the log, read at the catch,
+  # did not yet hold the router's line, and the stage failed on DRT-1231 as
+  # before. The router's stop on an untouched pin stays open.
   set access_retries 0
   while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {

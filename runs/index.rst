@@ -178,5 +178,5 @@ r22   2042bcb+   ECO (stopped)  +7.4 ps      --           +6.5 ps  --         --
   stronger leaf buffer (record r21_clean_build, last section): BUFx12f on
   the leaf, 58.3 ps at TT on the routed wires, window and timing unchanged
   (WNS and hold are the stage's, before its route). Its route stopped
-  twice with DRT-1231 on an untouched scan-enable pin, the second time at
-  d27f7a6, whose retry did not act. No GDS.
+  three times with DRT-1231 on an untouched scan-enable pin, at 2042bcb,
+  d27f7a6 and ec8a734, whose retries did not act. No GDS.

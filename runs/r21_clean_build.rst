@@ -244,8 +244,10 @@ again; run once more from the same files at 15:14 (the mend pass alone,
 the report pass's SPEF kept), it stopped on the same pin at 15:41, and the
 catch did not act, since the error's message holds only the code
 ``DRT-1231`` and not the pin. The stage then failed with "ECO: detailed
-route failed: DRT-1231", as written. The commit after it reads the pin from
-the stage's log instead; that path has not run. No GDS and no signoff run
+route failed: DRT-1231", as written. Commit ec8a734 reads the pin from the
+stage's log instead; run a third time from 15:44, the stage stopped on the
+same pin and failed in the same way, since the log, read at the catch, did
+not yet hold the router's line. No GDS and no signoff run
 followed, so r22 decided only that the mend's sizing and timing hold
 (window unchanged, setup +7.4 ps, hold +6.5 ps in the stage's session) and
 that its route needs the DRT-1231 handling.

@@ -81,10 +81,10 @@ Open:
   The ECO stage now times clock slew at TT in a session of its own and
   mends it with a stronger leaf buffer (flow/eco_clock_slew.tcl, commit
   2042bcb; BUFx12f reads 58.3 ps on r21's wires). On r21's databases (run
-  r22) the stage's route then stopped twice with DRT-1231 on an untouched
-  scan-enable pin; main now takes that pin's net out and routes again,
-  which has not run yet. A clean build of main is the next step toward
-  release 1.1.
+  r22) the stage's route then stopped three times with DRT-1231 on an
+  untouched scan-enable pin; the retry on main, which is to take that
+  pin's net out and route again, did not act (it reads the pin from a log
+  not yet written). Open.
 * Margins on r21: setup +7.4 ps, hold +6.5 ps at FF.
 * The ECO stage's default route passes over every tile: on r18 it held 6
   markers on five clock nets; the held route (`ECO_HOLD=1`, r14) failed
