@@ -29,10 +29,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they get 10% where cells get 5%.
+# The SRAM macros have a typical view only, so their delays and their setup
+# and hold checks get 10% where cells get 5%. OpenSTA scales a hold check by
+# the early factor, so 1.10 there lengthens the hold requirement.
 foreach macro {fakeram_256x128 fakeregfile_128x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 source /opt/signoff/sdc.tcl
