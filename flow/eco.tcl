@@ -1062,39 +1062,46 @@ if {$hold} {
   eco_note "held route: [exec grep -c {} $hold_dir/nets.txt] nets routed in a session of their own, [regexp -inline {[0-9]+ nets held as fixed wiring} [exec grep {ECO hold:} $hold_dir/route.log]]"
 } else {
   # The router can stop in its first pass with DRT-1231 on a pin of a net
-  # that was not touched (r22, twice: the scan enable pin of a flop far from
-  # the one resized buffer). That net loses its wire as well, and the route
-  # starts again, at most five times. The error's message holds only the
-  # code, so the pin is read from the stage's log (ECO_LOG, set by the
-  # Makefile). On r22 it did not act either: the log, read at the catch,
-  # did not yet hold the router's line, and the stage failed on DRT-1231 as
-  # before. The router's stop on an untouched pin stays open.
+  # that was not touched (r22, three times: the scan enable pin of a flop far
+  # from the one resized buffer). That net loses its wire as well, and the
+  # route starts again, at most five times. The error's message holds only
+  # the code, and the log file is not yet written when it is caught, so the
+  # router's output is taken into a string and the pin read from there; the
+  # text goes on to 5_eco_route.log.
   set access_retries 0
-  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-    set pin_name ""
-    if {[string match *DRT-1231* $message] && [info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
-      set f [open $::env(ECO_LOG)]
-      foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $f]] {
-        set pin_name $name
+  set route_log $::env(REPORTS_DIR)/5_eco_route.log
+  file delete $route_log
+  while 1 {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    set f [open $route_log a]
+    puts -nonewline $f $text
+    close $f
+    puts -nonewline $text
+    if {!$failed} {
+      break
+    }
+    set pins [lsort -unique [lmap {- name} \
+      [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set name}]]
+    if {[llength $pins] == 0 || $access_retries >= 5} {
+      error "ECO: detailed route failed: $message (see $route_log)"
+    }
+    foreach pin_name $pins {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: detailed route failed on $pin_name, whose cell is not found: $message"
       }
-      close $f
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set dirty [$net getName] 1
+      eco_note "detailed route stopped: $pin_name has no access point; [$net getName] loses its wire, route again"
     }
-    if {$pin_name eq "" || $access_retries >= 5} {
-      error "ECO: detailed route failed: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "ECO: detailed route failed on $pin_name, whose cell is not found: $message"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set dirty [$net getName] 1
     incr access_retries
-    eco_note "detailed route stopped: $pin_name has no access point; [$net getName] loses its wire, route again"
   }
 }
 

@@ -435,8 +435,10 @@ proc leaf_arrivals {leaf} {
 # registers at 141 and 159 ps), so the branch buffer is their leaf.
 set leaves {}
 set ::leaf_gain [dict create]
+set branch_drivers [dict create]
 foreach net $branches {
   set branch_driver [[$net getFirstOutput] getInst]
+  dict set branch_drivers [$branch_driver getName] 1
   foreach driver [concat [list $branch_driver] [lindex [clock_tree_sinks $net] 1]] {
     foreach load [[[$driver findITerm Y] getNet] getITerms] {
       if {[$load isInputSignal] && [[$load getMTerm] getName] in {CLK clk rclk wclk}} {
@@ -470,8 +472,6 @@ for {set round 0} {$round < 12} {incr round} {
       continue
     }
     set pad_cell [expr {$missing > 70.0 ? $coarse_cell : $fine_cell}]
-    set input [$leaf findITerm A]
-    set net [$input getNet]
     set name clk_pad_[incr pads]
     set pad [odb::dbInst_create $block $pad_cell $name]
     lassign [$leaf getLocation] x y
@@ -479,9 +479,26 @@ for {set round 0} {$round < 12} {incr round} {
     $pad setPlacementStatus PLACED
     set pad_net [odb::dbNet_create $block $name]
     $pad_net setSigType CLOCK
-    $input connect $pad_net
-    [$pad findITerm A] connect $net
-    [$pad findITerm Y] connect $pad_net
+    # A branch's own buffer takes its input from a trunk tap, which must keep
+    # only gates and ungated buffers as loads, so its pad goes after it and
+    # takes over its loads (an ungated branch of one register, which the tree
+    # builder skips, is such a leaf).
+    if {[dict exists $branch_drivers [$leaf getName]]} {
+      set output [[$leaf findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load connect $pad_net
+        }
+      }
+      [$pad findITerm A] connect $output
+      [$pad findITerm Y] connect $pad_net
+    } else {
+      set input [$leaf findITerm A]
+      set net [$input getNet]
+      $input connect $pad_net
+      [$pad findITerm A] connect $net
+      [$pad findITerm Y] connect $pad_net
+    }
     foreach below [lindex [clock_tree_sinks $pad_net] 1] {
       dict set moved [$below getName] 1
     }
