@@ -115,16 +115,19 @@ ci-flow:
 
 ci-simulation:
 	$(MAKE) -j1 --keep-going NUM_CORES=$(CI_SIMULATION_CORES) function four-state four-state-rejects \
-		bench-wrap bench-txvector-reset bench-own-rejects
+		bench-wrap bench-txvector-reset bench-fields bench-posted bench-fifo-depth bench-own-rejects
 
 # OWN BENCH RUNS
-# These runs do not fit the sign-off bench, which takes twelve runs of 40 s in
-# all: the ring index wrap (about 10 s) and a TXVECTOR held through a clk_core
-# reset (about 80 s). The second failed until lane_phy_tx kept a clk_core
+# These runs do not fit the sign-off bench, which builds the block once at its
+# default parameters and takes at most twelve runs: the ring index wrap (about
+# 10 s), a TXVECTOR held through a clk_core reset (about 80 s), delimiter
+# lengths and trigger fields, outstanding beats across resets and posted
+# descriptors across a ring reset (a few seconds each), and the block built
+# at other transmit FIFO depths. The second failed until lane_phy_tx kept a clk_core
 # reset that came while the PHY held a TXVECTOR word (run r10's RTL).
 OWN_BENCH ?= build/bench_own
 
-.PHONY: bench-wrap bench-txvector-reset bench-own-rejects
+.PHONY: bench-wrap bench-txvector-reset bench-fields bench-posted bench-fifo-depth bench-own-rejects
 
 bench-wrap:
 	tb/run_bench.sh $(OWN_BENCH) wrap
@@ -132,11 +135,29 @@ bench-wrap:
 bench-txvector-reset:
 	tb/run_bench.sh $(OWN_BENCH) txvector_reset
 
+bench-fields:
+	tb/run_bench.sh $(OWN_BENCH) delimiters
+	tb/run_bench.sh $(OWN_BENCH) trigger_fields
+
+bench-posted:
+	tb/run_bench.sh $(OWN_BENCH) window_reset_phy
+	tb/run_bench.sh $(OWN_BENCH) window_reset_core
+	tb/run_bench.sh $(OWN_BENCH) ring_reset_posted
+
+# The block at transmit FIFO depths other than its default, one of them not a
+# power of two.
+bench-fifo-depth:
+	tb/run_bench.sh --depth 24 $(OWN_BENCH)_depth24 workload
+	tb/run_bench.sh --depth 24 $(OWN_BENCH)_depth24 long
+	tb/run_bench.sh --depth 12 $(OWN_BENCH)_depth12 workload
+	tb/run_bench.sh --depth 12 $(OWN_BENCH)_depth12 long
+
 # The wrap run must fail on a copy of the RTL whose fill control compares the
 # producer and fetched indexes without their 16-bit difference, the held
 # TXVECTOR case of exact_fit on each of its two bench faults, and the
 # txvector_reset run on a copy of lane_phy_tx that forgets a clk_core reset
-# while a TXVECTOR word is held (the RTL up to run r09).
+# while a TXVECTOR word is held (the RTL up to run r09), and the workload at
+# depth 24 on a copy of async_fifo addressed by the low bits of its counts.
 bench-own-rejects:
 	rm -rf $(OWN_BENCH)_rejects
 	mkdir -p $(OWN_BENCH)_rejects
@@ -156,6 +177,14 @@ bench-own-rejects:
 		$(OWN_BENCH)_rejects_vec/rtl/lane_phy_tx.sv
 	grep -q "assign vec_restart    = core_gone && !txvec_valid;" $(OWN_BENCH)_rejects_vec/rtl/lane_phy_tx.sv
 	! tb/run_bench.sh --rtl $(OWN_BENCH)_rejects_vec/rtl $(OWN_BENCH)_rejects_vec txvector_reset
+	rm -rf $(OWN_BENCH)_rejects_depth
+	mkdir -p $(OWN_BENCH)_rejects_depth
+	cp -r rtl $(OWN_BENCH)_rejects_depth/rtl
+	sed -i 's/localparam bit POW2 = (DEPTH == (1 << AW));/localparam bit POW2 = 1'\''b1;/' \
+		$(OWN_BENCH)_rejects_depth/rtl/async_fifo.sv
+	grep -q "localparam bit POW2 = 1'b1;" $(OWN_BENCH)_rejects_depth/rtl/async_fifo.sv
+	! tb/run_bench.sh --rtl $(OWN_BENCH)_rejects_depth/rtl --depth 24 $(OWN_BENCH)_rejects_depth workload
+	grep "bad FCS" $(OWN_BENCH)_rejects_depth/workload.log
 
 # FOUR-STATE RESET SIMULATION
 four-state:
@@ -277,7 +306,7 @@ eco:
 		. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=0 openroad -exit -no_splash -threads $(NUM_CORES) \
 			$(CURDIR)/flow/eco.tcl -log $(LAYOUT_LOGS)/5_4_eco_report.log; \
 	fi
-	. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=$(ECO_MEND) ECO_HOLD=$(ECO_HOLD) ECO_LOG=$(LAYOUT_LOGS)/5_4_eco.log openroad -exit -no_splash -threads $(NUM_CORES) \
+	. $(LAYOUT_OBJECTS)/vars.sh && cd $(FLOW_HOME) && ECO_MEND=$(ECO_MEND) ECO_HOLD=$(ECO_HOLD) openroad -exit -no_splash -threads $(NUM_CORES) \
 		$(CURDIR)/flow/eco.tcl -log $(LAYOUT_LOGS)/5_4_eco.log
 	$(ORFS_LAYOUT) do-5_route.sdc
 

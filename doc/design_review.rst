@@ -48,8 +48,10 @@ R8   medium   Hold cells left out of the size estimate              Mask tied hi
                                                                     placed count
 R9   high     Gates shut during reset, so gated flops missed their  Each enable register takes the domain's reset     four-state reset simulation; bench resets     pass, sm4
               synchronous reset                                     or its decode                                     of each domain
-R10  high     AXI beats in flight across a clk_core reset landed at Per-ARID outstanding counts on the fab side,      bench run resetting clk_core with bursts      pass, sm4
-              the new window head                                   drained before clk_core is reported present        outstanding, every later byte checked
+R10  high     AXI beats in flight across a clk_core reset landed at Per-ARID outstanding counts on the fab side, kept  bench run resetting clk_core with bursts      pass, sm4
+              the new window head                                   through a clk_core reset; owed beats are dropped   outstanding, every later byte checked
+                                                                    on arrival and no new burst is taken until all
+                                                                    have arrived
 R11  medium   A 2-cycle ``rst_core_n`` pulse was missed by clk_phy, A domain holds its reset until every peer has     bench runs with the shortest reset pulse of   pass, sm4
               leaving stale TX FIFO words                           acknowledged it                                   each domain; Murphi reset cases
 ==== ======== ===================================================== ================================================= ============================================= ===========

@@ -85,8 +85,8 @@ port              dir   width   meaning
 ================= ===== ======= ================================================
 
 A burst never crosses a 256-byte boundary. Up to 256 payload beats and 8
-descriptor beats per ACI may be outstanding, so the fabric must accept that
-many. ``axi_arid`` is ``{kind, 1'b0, aci}``
+descriptor beats per ACI may be outstanding, across every reset, so the fabric
+must accept that many. ``axi_arid`` is ``{kind, 1'b0, aci}``
 with kind 0 for descriptors and 1 for payload, and ``aci`` the access category
 index (below). The fabric returns the bursts of one ID in order and may
 interleave IDs.
@@ -166,8 +166,8 @@ to it changes nothing; both are answered.
 
 A write is answered only once the clk_core side holds the new value, so a
 response means the setting is in force for the next trigger. While clk_core is in
-reset the ring answers at once, and the clk_core side takes every register's value
-when it returns. A response to a request that arrived before or during a ring
+reset the ring answers at once, and the clk_core side takes the value of every
+register written since the last ring reset when it returns. A response to a request that arrived before or during a ring
 reset is never sent.
 
 =========== ================= ====== ===================================================
@@ -193,7 +193,9 @@ Unused bits read 0. A write to a read-only register is answered with the value
 it holds. A ``RING_SIZE`` outside 4 to 12 reads back as written and is taken as 7.
 The node handles one packet at a time, in order. Ring settings
 may be changed only while the host has no descriptors posted, or after a
-``RESTART`` status.
+``RESTART`` status. A ring reset alone does not change them on the clk_core
+side, so the block goes on reading the rings in which the descriptors were
+posted.
 
 Descriptors and payload
 -----------------------
@@ -234,13 +236,17 @@ Unused bits should be 0. A word offered when clk_core or clk_fab is reset is
 withdrawn by the host, so the rule that a valid stays high until its transfer
 does not hold across those resets. A word taken after ``RESTART`` belongs to the
 reposted rings. A word taken in the first 8 clk_core cycles of a clk_fab reset
-counts as taken before it. A reset that starts before a waiting ``RESTART``
-is taken brings a second ``RESTART``, and ``hq_upd_ready`` stays low until the
-last one is taken. A producer index may only grow (modulo 65,536), by at
+counts as taken before it. A ``RESTART`` waits from the cycle in which it is
+offered on ``hq_sts_`` until it is taken. A clk_fab reset that starts while one
+waits brings a second. A clk_core reset withdraws a waiting ``RESTART``, and one
+``RESTART`` follows that reset. ``hq_upd_ready`` stays low until the last one
+is taken. A producer index may only grow (modulo 65,536), by at
 most 2^RING_SIZE past the entries already reported in a status. The TID's byte
 count is used only for the Queue Size of the QoS Control fields sent.
 
-The port takes at most one word every two cycles, and so does ``hq_sts_``.
+After a TID or ring word the port takes no word for at least one cycle, while
+a word of another kind may be followed by the next at once. ``hq_sts_`` gives at
+most one word every two cycles.
 ``hq_upd_ready`` is low while clk_core is in reset, and after a reset of clk_core
 or clk_fab until the ``RESTART`` status has been taken on ``hq_sts_``.
 
@@ -298,7 +304,9 @@ is examined. It holds a Basic Trigger for us when:
 
 Link n examines triggers only while bit n of ``CONTROL`` is set, and only PSDUs
 that start while it is idle. A PSDU that arrives while the link is still
-responding is taken and ignored. Configuration and the RSSI are taken at the
+responding is taken and ignored. The link is idle again within 200 clk_core
+cycles of the end of trigger of a PSDU that it does not answer, and of the last
+word of its own PSDU. Configuration and the RSSI are taken at the
 RXVECTOR word of each PSDU examined. A User Info field counts only when it ends
 before the FCS. Common Info lies
 at octets 16 to 23, and User Info fields of 6 octets follow it up to the FCS. The
@@ -326,8 +334,8 @@ UL MCS              UI 24:21
 UL DCM              UI 25
 Num SS              UI 31:29     NSS minus 1
 UL Target RSSI      UI 38:32     0 to 90 is -110 + value dBm; 127 is full power
-AC Preference Level UI 39
 TID Aggregation Lim UI 44:42     (trigger-dependent octet, bits 4:2)
+AC Preference Level UI 45        (trigger-dependent octet, bit 5)
 Preferred AC        UI 47:46     ACI (trigger-dependent octet, bits 7:6)
 =================== ============ =================================================
 
@@ -349,13 +357,14 @@ Times are in units of 100 ns. With integer division throughout:
 * ``t_pre = 40 + 80 + 80 + n_ltf * t_ltf``
 * ``n_sym = (txtime - 200 - t_pre) / t_sym - pe_disambiguity``
 * ``n_sym_init = n_sym - ldpc_extra``, with ldpc_extra read only for LDPC
-* ``n_dbps = dbps(ru, mcs) * nss`` and ``n_dbps_short = dbps_short(ru, mcs) * nss``
+* ``n_dbps = floor(n_sd * bits * rate * nss)`` and
+  ``n_dbps_short = floor(n_sd_short * bits * rate * nss)``
 * ``n_dbps_last = a_init * n_dbps_short`` for a_init under 4, else ``n_dbps``
 * ``psdu_length = ((n_sym_init - 1) * n_dbps + n_dbps_last - 16 - tail) / 8``,
   with tail 6 for BCC and 0 for LDPC
 
-A negative ``n_sym_init - 1`` or numerator gives no response. ``dbps`` is
-``n_sd * bits * rate`` and ``dbps_short`` is ``n_sd_short * bits * rate``:
+A negative ``n_sym_init - 1`` or numerator gives no response. ``n_sd``,
+``n_sd_short``, ``bits`` and ``rate`` are:
 
 ============ ====== ======= ======= ======= ======= ======= =======
 RU index     0-36   37-52   53-60   61-64   65-66   67      68
@@ -370,8 +379,7 @@ bits 1    2    2    4    4    6    6    6    8    8    10   10   12   12
 rate 1/2  1/2  3/4  1/2  3/4  2/3  3/4  5/6  3/4  5/6  3/4  5/6  3/4  5/6
 ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 
-A product that is not an integer (996 and 2x996 tones at rate 5/6) is rounded
-down before it is multiplied by NSS. ``TXTIME`` in microseconds is ``txtime / 10``.
+``TXTIME`` in microseconds is ``txtime / 10``.
 
 Power
 ~~~~~
@@ -392,12 +400,15 @@ Four words on ``phyN_txvec_``, in this order:
 word   fields
 ====== =====================================================================
 0      [7:0] RU Allocation, [11:8] MCS, [12] LDPC, [14:13] NSS - 1,
-       [16:15] GI and HE-LTF Type, [19:17] HE-LTF code, [20] LDPC extra,
+       [16:15] GI and HE-LTF Type, [19:17] HE-LTF code, [20] LDPC Extra
+       Symbol Segment as received (for BCC too),
        [22:21] Pre-FEC Padding field, [23] PE Disambiguity
 1      [15:0] n_sym, [27:16] UL Length
 2      [23:0] psdu_length
 3      [7:0] transmit power, [15:8] headroom
 ====== =====================================================================
+
+Bits not named are 0.
 
 The first word is offered within 2,000 clk_core cycles of end of trigger.
 
@@ -415,8 +426,10 @@ PSDU it stays high until the last word, so the PHY receives one word in every
 cycle in which it holds ``_tx_ready`` high.
 
 Each subframe is a delimiter, an MPDU and 0 to 3 bytes of zero pad to a multiple
-of 4 bytes. A delimiter is four bytes: ``d = eof | length << 2`` in the first two
-bytes, then ``crc8(d)`` and the signature 0x4E.
+of 4 bytes. A delimiter is four bytes: ``d = eof | (length >> 12) << 2 |
+(length & 0xFFF) << 4`` in the first two bytes, then ``crc8(d)`` and the
+signature 0x4E. The 14-bit MPDU length thus has its two high bits in B2-B3 and
+its twelve low bits in B4-B15, as the standard lays out a VHT delimiter.
 
 .. code-block:: python
 
@@ -521,22 +534,32 @@ reset           effect
                 event can be lost in the crossing.
 ``rst_core_n``  Queue state, caches, staging and pending reports are lost. A
                 PPDU in flight is abandoned with an abort word. The clk_fab side
-                lets outstanding AXI bursts complete and discards their data.
-                When clk_core returns, the first status is ``RESTART``.
+                lets outstanding AXI bursts complete, discards their data and
+                starts no new read until they have all returned. When clk_core
+                returns, the first status is ``RESTART``. A PSDU
+                being received is dropped, as is one of which a word is taken
+                in the first five clk_phy cycles of the reset. A PSDU whose
+                RXVECTOR word is taken after ``phyN_rx_ready`` rises again is
+                examined.
 ``rst_fab_n``   Assert with the fabric's own reset. Caches and staging are
                 emptied. A PPDU in flight ends once it needs data that is gone,
                 by EOF padding or by an underrun. Its MPDUs whose last word
                 was taken are reported as sent and the rest as aborted, and a
                 ``RESTART`` status follows every such report.
-``rst_ring_n``  Registers return to their reset values, which the clk_core side
-                takes once clk_ring is back. A response already started uses the
-                values taken at its trigger.
+``rst_ring_n``  Registers read back their reset values. The clk_core side keeps
+                the configuration it holds, ``CONTROL`` and the link and ring
+                settings included, and takes a register again only from a
+                write made after the reset, so writing back an equal value
+                changes nothing. A ring reset that overlaps a clk_core reset
+                gives the reset values on both sides, as at power-up, and the
+                host then writes the registers again before it posts after the
+                ``RESTART``.
 =============== ================================================================
 
-A port accepts nothing while the logic behind it is in reset: ``_ready`` outputs
-are low and ``_valid`` outputs are low from the third cycle of the port's clock
-after its reset is asserted, and stay low at least until the third cycle after
-it is released. A domain holds its internal reset until each domain it shares
+A port accepts nothing while the logic behind it is in reset. Cycle n is the one
+that begins at the n-th rising edge of the port's clock after an event. The
+port's ``_ready`` and ``_valid`` outputs are low from cycle 3 after its reset is
+asserted through cycle 3 after it is released. A domain holds its internal reset until each domain it shares
 data with has seen it, so a pulse of two cycles is enough. A transfer may be
 offered in the first cycle after a reset ends and is taken as soon as the port's
 ``_ready`` rises. A source whose own domain is reset may drop a valid word that

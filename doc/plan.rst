@@ -370,7 +370,8 @@ Timing budgets
 Sizing parameter
 ----------------
 
-``PHY_FIFO_DEPTH`` (words per lane, allowed 8 to 24) moves the size most. It is
+``PHY_FIFO_DEPTH`` (words per lane, any depth from 8 to 24, powers of two or
+not) moves the size most. It is
 set from the first placed count so that placed cells come nearest 50,000. The
 first full placement (run r01, depth 16) gave 90,009 cells at synthesis and
 86,942 placed standard cells, so the parameter is set to its lower bound of 8.

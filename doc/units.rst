@@ -54,7 +54,8 @@ In mode ``shift`` every gate is open through its test enable (``scan_en``).
 Resets: ``reset_ctrl`` holds one ``reset_sync`` per domain. The internal reset of
 domain D is ``rst_D`` (active high, synchronous). The clk_core domain is the hub:
 each other domain shares data only with clk_core. For each pair, each side sees
-the other's internal reset through ``sync_bit`` as ``*_gone`` and acknowledges it
+a registered copy of the other's internal reset through ``sync_bit`` as
+``*_gone`` and acknowledges it
 by sending that synchronised level back. A domain leaves reset only after its raw
 reset has been released and every peer has acknowledged its present reset (wait
 for every acknowledge low, then every acknowledge high). While a peer is gone, a
@@ -192,8 +193,9 @@ stage_xbar, the ``cache_*`` write ports and ``wr_gray``, and all ``axi_`` ports.
 
 Window: the rows of ACI a in use run from the free row to the reserved row. The
 free row is the least of the ``hold_row`` of the lanes holding ACI a, ``head_row``
-(the first row of ``claimed_idx``, whether or not the head is valid) and the
-reserved row. ``head_row`` is taken one cycle late, because a lane's hold starts
+(the first row of ``claimed_idx``, whether or not the head is valid), the
+written row and the reserved row. The written row keeps rows whose bursts are
+still in flight in use when a lane drops its hold before they arrive. ``head_row`` is taken one cycle late, because a lane's hold starts
 in the cycle after its winning claim. A payload burst of k rows is issued only
 when ``reserved - free + k <= 256``, and reserves its rows when issued. Bursts
 are at most 16 rows, stay within a 256-byte boundary, and are shortened to the
@@ -207,8 +209,8 @@ past the ring's end, and only into free cache entries
 (``fetched - claimed_idx <= 128``).
 
 After a reset of clk_core alone the fab side keeps, per ARID, its count of
-outstanding beats, holds ``axi_rready`` high and drops exactly those beats
-before it acknowledges clk_core's return.
+outstanding beats, holds ``axi_rready`` high and drops exactly those beats. It
+takes no new burst request from clk_core until every one of them has arrived.
 
 ac_select
 ---------

@@ -40,7 +40,8 @@ def with_fcs(body):
 
 
 def delimiter(length, eof=0):
-    d = (eof & 1) | (length << 2)
+    assert 0 <= length < 1 << 14
+    d = (eof & 1) | (length >> 12) << 2 | (length & 0xFFF) << 4
     return bytes([d & 0xFF, d >> 8, crc8(d), 0x4E])
 
 
@@ -75,7 +76,7 @@ def common_info(ul_length, gi_ltf=0, ltf_code=0, ldpc_extra=0, ap_tx_power=40,
 
 
 def user_info(aid, ru=61, ldpc=0, mcs=4, dcm=0, nss=1, target=60, pref_level=0,
-              tid_limit=7, pref_aci=0):
+              tid_limit=7, pref_aci=0, ps160=0):
     value = aid & 0xFFF
     value |= (ru & 0xFF) << 12
     value |= (ldpc & 1) << 20
@@ -83,8 +84,9 @@ def user_info(aid, ru=61, ldpc=0, mcs=4, dcm=0, nss=1, target=60, pref_level=0,
     value |= (dcm & 1) << 25
     value |= ((nss - 1) & 7) << 29
     value |= (target & 0x7F) << 32
-    value |= (pref_level & 1) << 39
+    value |= (ps160 & 1) << 39
     value |= (tid_limit & 7) << 42
+    value |= (pref_level & 1) << 45
     value |= (pref_aci & 3) << 46
     return value.to_bytes(6, "little")
 
@@ -98,12 +100,12 @@ def basic_trigger(ra, ta, duration, common, users, frame_control=(0x24, 0x00)):
 
 
 # LENGTH PLANNER
-def rate_bits(ru_index, mcs):
+def rate_bits(ru_index, mcs, nss):
     for bound, n_sd, n_sd_short in RU_BOUNDS:
         if ru_index <= bound:
             num, den = MCS_RATE[mcs]
-            dbps = n_sd * MCS_BITS[mcs] * num
-            short = n_sd_short * MCS_BITS[mcs] * num
+            dbps = n_sd * MCS_BITS[mcs] * num * nss
+            short = n_sd_short * MCS_BITS[mcs] * num * nss
             return dbps // den, short // den
     raise ValueError("RU index")
 
@@ -125,9 +127,7 @@ def plan_length(t, eht_mode=False):
     t_pre = 40 + 80 + 80 + N_LTF[t["ltf_code"]] * T_LTF[t["gi_ltf"]]
     n_sym = trunc_div(txtime - 200 - t_pre, T_SYM[t["gi_ltf"]]) - t["pe"]
     n_sym_init = n_sym - (t["ldpc_extra"] if t["ldpc"] else 0)
-    dbps, dbps_short = rate_bits(t["ru"] >> 1, t["mcs"])
-    n_dbps = dbps * t["nss"]
-    n_dbps_short = dbps_short * t["nss"]
+    n_dbps, n_dbps_short = rate_bits(t["ru"] >> 1, t["mcs"], t["nss"])
     a_init = t["pre_fec"] if t["pre_fec"] else 4
     n_dbps_last = a_init * n_dbps_short if a_init < 4 else n_dbps
     tail = 0 if t["ldpc"] else 6
@@ -416,13 +416,13 @@ class Case:
         t = {"ul_length": 300, "gi_ltf": 0, "ltf_code": 0, "ldpc_extra": 0,
              "ap_tx_power": 40, "pre_fec": 0, "pe": 0, "ru": 122, "ldpc": 0,
              "mcs": 4, "dcm": 0, "nss": 1, "target": 60, "pref_level": 0,
-             "tid_limit": 7, "pref_aci": 0}
+             "tid_limit": 7, "pref_aci": 0, "ps160": 0}
         t.update(fields)
         common = common_info(t["ul_length"], t["gi_ltf"], t["ltf_code"], t["ldpc_extra"],
                              t["ap_tx_power"], t["pre_fec"], t["pe"], trigger_type)
         ours = user_info(cfg["aid"] if aid is None else aid, t["ru"], t["ldpc"], t["mcs"],
                          t["dcm"], t["nss"], t["target"], t["pref_level"], t["tid_limit"],
-                         t["pref_aci"])
+                         t["pref_aci"], t["ps160"])
         users = list(extra_users) + [ours]
         frame = basic_trigger(cfg["mac"] if ra is None else ra, ta, duration, common, users)
         if bad_fcs:
@@ -517,6 +517,21 @@ class Case:
     def data_mpdu(self, ra, ta, length):
         header = qos_header(0x88, 0, 44, ra, ta, ta, 5, 0, 0)
         return with_fcs(header + bytes(self.rand.randrange(256) for _ in range(length)))
+
+    def decoy_mpdu(self, ra, ta, length):
+        """A data MPDU whose payload holds delimiters of 4,095 octets where a receiver
+        that reads only B4-B15 of its own delimiter would look for the next one. They
+        carry that receiver past the delimiter that follows the MPDU."""
+        body = bytearray(self.data_mpdu(ra, ta, length)[:-4])
+        total = len(body) + 4
+        following = 4 + round_up_4(total)
+        at = 4 + round_up_4(total & 0xFFF)
+        while at < following:
+            assert 26 <= at - 4 <= total - 8
+            body[at - 4:at] = delimiter(4095)
+            at += 4 + round_up_4(4095)
+        assert at != following
+        return with_fcs(body)
 
     def unclaimed(self, aci):
         return self.posted[aci] - self.claimed[aci]
@@ -887,21 +902,20 @@ def case_reset(domain):
         case.step(OP_STS_MODE, 0)
     case.idle()
 
-    # the reset values are in force for the next trigger, then the new settings
+    # The registers read back their reset values, while the clk_core side keeps
+    # the settings it holds until a register is written again.
     if domain == DOMAIN_RING:
-        saved = [dict(cfg) for cfg in case.links]
-        for cfg in case.links:
-            cfg.update(aid=0, mac=0, bssid=0, pmax=20, pmin=-10, eht=0)
-        case.control = 0
         case.reg_read(0x01, 0)
-        case.trigger(0, fmt=0, ul_length=250, ra=0xFFFFFFFFFFFF, aid=saved[0]["aid"])
+        case.reg_read(0x10, 0)
+        case.reg_read(0x15, 0xF614)
+        case.trigger(0, fmt=0, ul_length=250, rssi=-30, target=80, duration=6000)
         case.idle()
         case.reg_write(0x01, 0x1)
         case.control = 1
-        case.trigger(0, fmt=0, ul_length=250, ra=0xFFFFFFFFFFFF, rssi=-30, target=80,
-                     duration=6000)
+        case.trigger(1, fmt=0, ul_length=250, duration=6000)
         case.idle()
-        case.links = saved
+        case.trigger(0, fmt=0, ul_length=250, ra=0xFFFFFFFFFFFF, duration=6000)
+        case.idle()
         case.configure()
     case.settle(2000)
     for link in range(3):
@@ -1061,7 +1075,7 @@ def case_selection():
                      ul_length=25, ru=122, mcs=5)
         case.idle()
 
-    # a 996-tone RU at MCS 9, whose bits per symbol round down before NSS multiplies them
+    # a 996-tone RU at MCS 9 and NSS 3, whose bits per symbol and stream are not whole
     case.trigger(1, fmt=5, ul_length=25, ru=67 << 1, mcs=9, nss=3, ldpc=1, rssi=2)
     case.idle()
 
@@ -1156,11 +1170,75 @@ def case_reset_twice():
     return case
 
 
+def case_delimiters():
+    case = Case("delimiters", 1010)
+    case.watchdog_us = 300
+    case.configure()
+    case.tid_update(4, 20000)
+    case.tid_update(5, 9000)
+
+    # triggers in A-MPDUs, alone and behind MPDUs of 4,200 and 9,000 octets, whose
+    # MPDU Length needs B2-B3
+    case.trigger(0, fmt=3, ul_length=200, mcs=5)
+    case.idle()
+    case.trigger(1, fmt=1, aggregated=True, ul_length=200, mcs=5)
+    case.idle()
+    other = 0x02FFEEDDCC00
+    for link, fmt, length in ((2, 3, 4170), (0, 5, 8970)):
+        data = case.decoy_mpdu(other, 0x02112233440A, length)
+        case.trigger(link, fmt=fmt, ul_length=200, mcs=5, before=[data])
+        case.idle()
+
+    # data MPDUs of 130, 5,030 and 9,030 octets in one PSDU, then a QoS Null
+    case.add_desc(2, 100, 4)
+    case.add_desc(2, 5000, 5, offset=4)
+    case.add_desc(2, 9000, 4)
+    case.post(2, 3)
+    case.settle(8000)
+    case.trigger(1, fmt=3, ul_length=330, ru=130, mcs=7, nss=2, pref_aci=2)
+    case.idle()
+    case.drained(2)
+    case.trigger(2, fmt=0, ul_length=100, pref_aci=2)
+    case.idle()
+    return case
+
+
+def case_trigger_fields():
+    case = Case("trigger_fields", 1111)
+    case.watchdog_us = 400
+    case.configure()
+    case.tid_update(0, 3000)
+
+    # N_DBPS taken over all streams before rounding, each with no AC posted. The
+    # triggers come in non-HT PSDUs, which carry no delimiter.
+    case.trigger(0, fmt=0, ul_length=480, gi_ltf=2, ltf_code=0, ldpc_extra=0, pre_fec=1,
+                 pe=1, ru=67 << 1, ldpc=0, mcs=11, nss=2)
+    case.idle(150000)
+    case.trigger(1, fmt=0, ul_length=46, ru=68 << 1, mcs=9, nss=2)
+    case.idle()
+    case.trigger(2, fmt=0, ul_length=25, ru=68 << 1, mcs=11, nss=3, ldpc=1)
+    case.idle()
+
+    # AC Preference Level in User Info bit 45 against the reserved bit 39, with only
+    # AC_BE posted
+    for number in range(6):
+        case.add_desc(0, 1500, AC_TIDS[0][number % 2])
+    case.post(0, 6)
+    case.settle(3000)
+    for link, pref_aci, pref_level, ps160 in ((0, 3, 1, 0), (1, 3, 0, 1), (2, 2, 1, 1),
+                                              (0, 1, 1, 0), (1, 0, 0, 1), (2, 3, 1, 0)):
+        case.trigger(link, fmt=0, ul_length=200, mcs=5, pref_aci=pref_aci,
+                     pref_level=pref_level, ps160=ps160)
+        case.idle()
+    return case
+
+
 def all_cases():
     return [case_workload(), case_formats(), case_long(), case_shared(),
             case_reset(DOMAIN_PHY), case_reset(DOMAIN_CORE), case_reset(DOMAIN_FAB),
             case_reset(DOMAIN_RING), case_pulses(), case_selection(),
-            case_exact_fit(), case_reset_twice()]
+            case_exact_fit(), case_reset_twice(), case_delimiters(),
+            case_trigger_fields()]
 
 
 def self_check():
@@ -1174,7 +1252,16 @@ def self_check():
     plan = plan_length({"ul_length": 25, "gi_ltf": 0, "ltf_code": 0, "ldpc_extra": 0,
                         "pe": 0, "ru": 67 << 1, "mcs": 9, "dcm": 0, "nss": 3,
                         "target": 60, "ldpc": 1, "pre_fec": 0})
-    assert plan["psdu_length"] == (6533 * 3 - 16) // 8
+    assert plan["psdu_length"] == (19600 - 16) // 8
+    plan = plan_length({"ul_length": 480, "gi_ltf": 2, "ltf_code": 0, "ldpc_extra": 0,
+                        "pe": 1, "ru": 67 << 1, "mcs": 11, "dcm": 0, "nss": 2,
+                        "target": 60, "ldpc": 0, "pre_fec": 1})
+    assert plan["psdu_length"] == 73995
+
+    # delimiter words of the MPDU Length layout, low byte first
+    for length, word in ((48, 0x4E660300), (130, 0x4E300820), (30, 0x4E5301E0)):
+        assert int.from_bytes(delimiter(length), "little") == word
+    assert delimiter(5030)[:2] == bytes([0x64, 0x3A])
 
 
 def main():

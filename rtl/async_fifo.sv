@@ -1,5 +1,4 @@
-// Dual-clock FIFO of flops with Gray-coded occupancy counts, of a depth that
-// is a power of two.
+// Dual-clock FIFO of flops with Gray-coded occupancy counts, of any depth.
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16
@@ -20,20 +19,24 @@ module async_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] rlevel
 );
 
-  // Counts run modulo twice the depth, a power of two. The read and write
-  // addresses are the counts' low bits, and each count's top bit is held
-  // once, in its Gray register (a count and its Gray code share their top
-  // bit), so that no register repeats another. Every instance's DEPTH is a
-  // power of two of at least 2 (2, 4, 8 and 16).
-  localparam int AW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-  localparam int CW = AW + 1;
+  // Counts run modulo twice the depth rounded up to a power of two, and each
+  // count's top bit is held once, in its Gray register (a count and its Gray
+  // code share their top bit), so that no register repeats another. At a
+  // power-of-two depth the addresses are the counts' low bits. At any other
+  // depth those bits would run past the memory, so the addresses are
+  // registers of their own that wrap at DEPTH.
+  localparam int AW   = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int CW   = AW + 1;
+  localparam bit POW2 = (DEPTH == (1 << AW));
 
   logic [WIDTH-1:0] mem_q [DEPTH];
   logic [CW-1:0]    wgray_q;
   logic [CW-1:0]    rgray_q;
+  logic [AW-1:0]    waddr;
+  logic [AW-1:0]    raddr;
 
   // WRITE SIDE
-  logic [AW-1:0] wcount_q;     // low bits of the write count: the write address
+  logic [AW-1:0] wcount_q;     // low bits of the write count
   logic [CW-1:0] wcount;
   logic [CW-1:0] wnext;
   logic [CW-1:0] rgray_w;
@@ -72,10 +75,10 @@ module async_fifo #(
 
   always_ff @(posedge wclk)
     if (wpush)
-      mem_q[wcount_q] <= wdata;
+      mem_q[waddr] <= wdata;
 
   // READ SIDE
-  logic [AW-1:0] rcount_q;     // low bits of the read count: the read address
+  logic [AW-1:0] rcount_q;     // low bits of the read count
   logic [CW-1:0] rcount;
   logic [CW-1:0] rnext;
   logic [CW-1:0] wgray_r;
@@ -98,7 +101,7 @@ module async_fifo #(
   assign rnext  = rcount + 1'b1;
   assign rused  = wcount_r - rcount;
   assign rvalid = !rrst && (rused != '0);
-  assign rdata  = mem_q[rcount_q];
+  assign rdata  = mem_q[raddr];
   assign rlevel = rused[$clog2(DEPTH+1)-1:0];
 
   always_ff @(posedge rclk) begin
@@ -109,6 +112,32 @@ module async_fifo #(
       rcount_q <= rnext[AW-1:0];
       rgray_q  <= rnext ^ (rnext >> 1);
     end
+  end
+
+  // ADDRESSES
+  if (POW2) begin : g_count_address
+    assign waddr = wcount_q;
+    assign raddr = rcount_q;
+  end else begin : g_wrap_address
+    logic [AW-1:0] waddr_q;
+    logic [AW-1:0] raddr_q;
+
+    always_ff @(posedge wclk) begin
+      if (wrst)
+        waddr_q <= '0;
+      else if (wpush)
+        waddr_q <= (waddr_q == AW'(DEPTH - 1)) ? '0 : waddr_q + 1'b1;
+    end
+
+    always_ff @(posedge rclk) begin
+      if (rrst)
+        raddr_q <= '0;
+      else if (rvalid && rready)
+        raddr_q <= (raddr_q == AW'(DEPTH - 1)) ? '0 : raddr_q + 1'b1;
+    end
+
+    assign waddr = waddr_q;
+    assign raddr = raddr_q;
   end
 
 endmodule

@@ -17,6 +17,9 @@ module config_core (
   input  logic [2:0]         reg_mode,
   input  logic [3:0][31:0]   reg_ring_base,
   input  logic [3:0][3:0]    reg_ring_size,
+  input  logic               reg_written_control,
+  input  logic [2:0][6:0]    reg_written_link,
+  input  logic [3:0][1:0]    reg_written_ring,
 
   output logic [2:0]         cfg_enable,
   output logic [2:0][11:0]   cfg_aid,
@@ -80,6 +83,7 @@ module config_core (
   end
 
   // CONFIGURATION COPY
+  // A register not written since the last ring reset keeps the value held here.
   always_ff @(posedge clk_core) begin
     if (rst_core && ring_gone) begin
       cfg_enable    <= '0;
@@ -92,15 +96,34 @@ module config_core (
       cfg_ring_base <= '0;
       cfg_ring_size <= {4{SIZE_DEFAULT}};
     end else if (copy) begin
-      cfg_enable    <= reg_control;
-      cfg_aid       <= reg_aid;
-      cfg_mac       <= reg_mac;
-      cfg_bssid     <= reg_bssid;
-      cfg_power_max <= power_max;
-      cfg_power_min <= power_min;
-      cfg_eht       <= reg_mode;
-      cfg_ring_base <= reg_ring_base;
-      cfg_ring_size <= ring_size;
+      if (reg_written_control)
+        cfg_enable <= reg_control;
+
+      for (int n = 0; n < 3; n++) begin
+        if (reg_written_link[n][0])
+          cfg_aid[n] <= reg_aid[n];
+        if (reg_written_link[n][1])
+          cfg_mac[n][31:0] <= reg_mac[n][31:0];
+        if (reg_written_link[n][2])
+          cfg_mac[n][47:32] <= reg_mac[n][47:32];
+        if (reg_written_link[n][3])
+          cfg_bssid[n][31:0] <= reg_bssid[n][31:0];
+        if (reg_written_link[n][4])
+          cfg_bssid[n][47:32] <= reg_bssid[n][47:32];
+        if (reg_written_link[n][5]) begin
+          cfg_power_max[n] <= power_max[n];
+          cfg_power_min[n] <= power_min[n];
+        end
+        if (reg_written_link[n][6])
+          cfg_eht[n] <= reg_mode[n];
+      end
+
+      for (int a = 0; a < 4; a++) begin
+        if (reg_written_ring[a][0])
+          cfg_ring_base[a] <= reg_ring_base[a];
+        if (reg_written_ring[a][1])
+          cfg_ring_size[a] <= ring_size[a];
+      end
     end
   end
 

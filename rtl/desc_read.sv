@@ -155,7 +155,7 @@ module desc_read (
     logic        staged_update;
 
     assign rows          = 11'((15'(desc_q[17:14]) + 15'(desc_q[13:0]) + 15'd15) >> 4);
-    assign delim_field   = {mpdu_len_q, 2'b00};
+    assign delim_field   = {mpdu_len_q[11:0], mpdu_len_q[13:12], 2'b00};
     assign need          = (rows_q[10:8] != '0) ? 9'd256 : 9'(rows_q[7:0]);
     assign staged_update = load_q || calc_q || finish_q || (valid_q && !staged_q);
 

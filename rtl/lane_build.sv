@@ -66,7 +66,7 @@ module lane_build #(
 
   localparam logic [31:0] DELIM_FILLER = 32'h4E14_0000;   // length 0, eof 0
   localparam logic [31:0] DELIM_EOF    = 32'h4E79_0001;   // length 0, eof 1
-  localparam logic [31:0] DELIM_NULL   = 32'h4E95_0078;   // length 30, eof 0
+  localparam logic [31:0] DELIM_NULL   = 32'h4E53_01E0;   // length 30, eof 0
   localparam int          ABSENT_WAIT  = 8;
 
   typedef enum logic [2:0] {

@@ -67,7 +67,7 @@ module lane_deagg (
     .crc (delim_crc)
   );
 
-  assign delim_length = in_data_q[15:2];
+  assign delim_length = {in_data_q[3:2], in_data_q[15:4]};
   assign delim_good   = (in_data_q[31:24] == 8'h4E) && (in_data_q[23:16] == delim_crc);
 
   // SPLIT

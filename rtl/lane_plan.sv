@@ -43,11 +43,13 @@ module lane_plan (
   assign target      = user[38:32];
 
   // RATE TABLES
-  // Data bits per symbol are n_sd * rate_six / 6, with rate_six = 6 * bits * rate, computed
-  // on the shared multiplier and divider rather than stored for every RU and MCS.
+  // Data bits per symbol are n_sd * rate_six * nss / 6, with rate_six = 6 * bits * rate,
+  // computed on the shared multiplier and divider rather than stored for every RU, MCS and
+  // NSS. NSS enters before the division, so that the quotient is rounded down only once.
   logic [10:0] n_sd;
   logic [8:0]  n_sd_short;
   logic [5:0]  rate_six;
+  logic [7:0]  rate_nss;       // rate_six * nss
 
   always_comb begin
     if (ru_index <= 7'd36) begin
@@ -93,6 +95,13 @@ module lane_plan (
     endcase
   end
 
+  always_comb begin
+    case (nss_m1)
+      3'd0:    rate_nss = {2'b0, rate_six};
+      3'd1:    rate_nss = {1'b0, rate_six, 1'b0};
+      default: rate_nss = {2'b0, rate_six} + {1'b0, rate_six, 1'b0};
+    endcase
+  end
 
   // preamble time, 200 + n_ltf * t_ltf
   logic [10:0] t_pre;
@@ -122,9 +131,9 @@ module lane_plan (
   // Each multiply and divide state spends its first cycle loading operands.
   typedef enum logic [3:0] {
     P_IDLE,
-    P_RATE,          // n_sd * rate_six
+    P_RATE,          // n_sd * rate_nss
     P_RATE_DIV,      // / 6
-    P_SHORT,         // n_sd_short * rate_six
+    P_SHORT,         // n_sd_short * rate_nss
     P_SHORT_DIV,     // / 6
     P_BLOCKS,        // (UL_Length + 5) / 3
     P_TXTIME,
@@ -200,10 +209,8 @@ module lane_plan (
   assign quotient_bit    = !remainder_sub[8];
 
   // RESULTS
-  logic [14:0] dbps_q;
-  logic [12:0] dbps_short_q;
   logic [15:0] n_dbps_q;
-  logic [13:0] short_nss_q;
+  logic [13:0] n_dbps_short_q;
   logic [15:0] n_dbps_last_q;
   logic [16:0] last_adjust_q;     // n_dbps_last - 16 - tail, signed
   logic        fields_ok;
@@ -226,23 +233,13 @@ module lane_plan (
   assign symbols_left  = dividend_q[9:0] - {9'b0, pe} - {9'b0, ldpc && ldpc_extra} - 10'd1;
   assign total         = {1'b0, product_q} + {{9{last_adjust_q[16]}}, last_adjust_q};
 
-  // rate products settle while the block count is divided
+  // last symbol settles while the block count is divided
   always_ff @(posedge clk) begin
     if (state_q != P_IDLE) begin
-      case (nss_m1)
-        3'd0:    n_dbps_q <= {1'b0, dbps_q};
-        3'd1:    n_dbps_q <= {dbps_q, 1'b0};
-        default: n_dbps_q <= {1'b0, dbps_q} + {dbps_q, 1'b0};
-      endcase
-      case (nss_m1)
-        3'd0:    short_nss_q <= {1'b0, dbps_short_q};
-        3'd1:    short_nss_q <= {dbps_short_q, 1'b0};
-        default: short_nss_q <= {1'b0, dbps_short_q} + {dbps_short_q, 1'b0};
-      endcase
       case (a_init_code)
-        2'd1:    n_dbps_last_q <= {2'b0, short_nss_q};
-        2'd2:    n_dbps_last_q <= {1'b0, short_nss_q, 1'b0};
-        2'd3:    n_dbps_last_q <= {2'b0, short_nss_q} + {1'b0, short_nss_q, 1'b0};
+        2'd1:    n_dbps_last_q <= {2'b0, n_dbps_short_q};
+        2'd2:    n_dbps_last_q <= {1'b0, n_dbps_short_q, 1'b0};
+        2'd3:    n_dbps_last_q <= {2'b0, n_dbps_short_q} + {1'b0, n_dbps_short_q, 1'b0};
         default: n_dbps_last_q <= n_dbps_q;
       endcase
       last_adjust_q <= {1'b0, n_dbps_last_q} - (ldpc ? 17'd16 : 17'd22);
@@ -259,27 +256,29 @@ module lane_plan (
     if (loading) begin
       case (state_q)
         P_RATE: begin
-          multiplier_q   <= {3'b0, rate_six};
+          multiplier_q   <= {1'b0, rate_nss};
           multiplicand_q <= {14'b0, n_sd};
           product_q      <= '0;
           fail_q         <= 1'b0;
         end
         P_SHORT: begin
-          dbps_q         <= dividend_q[14:0];
-          multiplier_q   <= {3'b0, rate_six};
+          n_dbps_q       <= dividend_q[15:0];
+          multiplier_q   <= {1'b0, rate_nss};
           multiplicand_q <= {16'b0, n_sd_short};
           product_q      <= '0;
         end
+        // The rate product reaches 19 bits (2x996 tones, MCS 13, NSS 3). Its top two bits
+        // preload the remainder, which is exact because they stay below the divisor.
         P_RATE_DIV, P_SHORT_DIV: begin
           dividend_q  <= product_q[16:0];
-          remainder_q <= '0;
+          remainder_q <= {6'b0, product_q[18:17]};
           divisor_q   <= 8'd6;
         end
         P_BLOCKS: begin
-          dbps_short_q <= dividend_q[12:0];
-          dividend_q   <= {4'b0, 13'(ul_length) + 13'd5};
-          remainder_q  <= '0;
-          divisor_q    <= 8'd3;
+          n_dbps_short_q <= dividend_q[13:0];
+          dividend_q     <= {4'b0, 13'(ul_length) + 13'd5};
+          remainder_q    <= '0;
+          divisor_q      <= 8'd3;
         end
         P_SYMBOLS: begin
           dividend_q  <= {1'b0, numerator[15:0]};

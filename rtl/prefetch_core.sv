@@ -89,7 +89,9 @@ module prefetch_core (
 
   // WINDOW ACCOUNTING
   // Rows in use run from the free row up to the reserved row. The free row is the least
-  // held row or the head's first row, whichever is further back. head_row is the first
+  // held row, the head's first row or the written row, whichever is further back. The
+  // written row bounds the rows whose bursts are still in flight, which stay in use
+  // when a lane drops its hold before they arrive. head_row is the first
   // row of the next unclaimed MPDU even while desc_read refills the head, so it is used
   // whether or not the head is valid. A row ahead of the reserved row frees nothing.
   // The head row is taken one cycle late, which covers the cycle between a claim and
@@ -110,6 +112,7 @@ module prefetch_core (
   logic [1:0]      window_aci;
   logic [2:0][8:0] lane_used_q;
   logic [8:0]      head_used_q;
+  logic [8:0]      written_used_q;
   logic [8:0]      pair_low_q;
   logic [8:0]      pair_high_q;
   logic [8:0]      used_q;
@@ -126,8 +129,9 @@ module prefetch_core (
         lane_used_q[n] <= (hold_valid[n] && hold_aci[n] == window_aci) ?
                           rows_back(reserved_q[window_aci] - hold_row[n]) : '0;
       head_used_q <= rows_back(reserved_q[window_aci] - head_row_q[window_aci]);
+      written_used_q <= rows_back(reserved_q[window_aci] - written_q[window_aci]);
       pair_low_q  <= larger(lane_used_q[0], lane_used_q[1]);
-      pair_high_q <= larger(lane_used_q[2], head_used_q);
+      pair_high_q <= larger(lane_used_q[2], larger(head_used_q, written_used_q));
       used_q      <= larger(pair_low_q, pair_high_q);
       space_q     <= 9'd256 - used_q;
     end

@@ -46,11 +46,12 @@ module prefetch_fab (
   logic [3:0]  arlen_q;
   logic [2:0]  arsel_q;      // kind and ACI
   logic        ar_stale_q;   // issued for a clk_core that has since gone
+  logic        core_back_q;  // clk_core present and no stale beat owed
   logic        ar_load;
   logic        ar_done;
   logic [4:0]  ar_beats;
 
-  assign req_ready = !arvalid_q || axi_arready;
+  assign req_ready = core_back_q && (!arvalid_q || axi_arready);
   assign ar_load   = req_valid && req_ready;
   assign ar_done   = arvalid_q && axi_arready;
   assign ar_beats  = 5'(arlen_q) + 5'd1;
@@ -144,6 +145,7 @@ module prefetch_fab (
   // OUTSTANDING BEATS PER ARID
   // When clk_core goes, every beat still owed is marked stale and dropped on arrival.
   // Bursts of one ID return in order, so the stale beats are exactly the first ones.
+  // The counts are cleared only by a clk_fab reset, which the fabric shares.
   logic [7:0] stale_any;
   logic       drop;
 
@@ -177,6 +179,17 @@ module prefetch_fab (
   end
 
   assign drop = core_gone_fab || stale_any[head_sel];
+
+  // CLK_CORE PRESENT AGAIN
+  // New bursts wait until every beat owed to the clk_core that went has been dropped,
+  // so that stale and new beats of one ID never add up beyond the specified counts.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab)
+      core_back_q <= 1'b0;
+    else
+      core_back_q <= !core_gone_fab && !(arvalid_q && ar_stale_q) &&
+                     !(issued_q && issued_stale_q) && stale_any == '0;
+  end
 
   // BEAT HANDLING
   logic [3:0][4:0] remaining_q;   // descriptors still to come per ACI

@@ -44,12 +44,17 @@ module reset_ctrl (
   reset_sync u_ring_sync (.clk(clk_ring), .rst_n_raw(rst_ring_n), .rst(ring_raw));
 
   // PEERS SEE EACH OTHER
-  sync_bit u_phy_gone       (.clk(clk_core), .d(rst_phy),  .q(phy_gone));
-  sync_bit u_fab_gone       (.clk(clk_core), .d(rst_fab),  .q(fab_gone));
-  sync_bit u_ring_gone      (.clk(clk_core), .d(rst_ring), .q(ring_gone));
-  sync_bit u_core_gone_phy  (.clk(clk_phy),  .d(rst_core), .q(core_gone_phy));
-  sync_bit u_core_gone_fab  (.clk(clk_fab),  .d(rst_core), .q(core_gone_fab));
-  sync_bit u_core_gone_ring (.clk(clk_ring), .d(rst_core), .q(core_gone_ring));
+  logic core_sent;
+  logic phy_sent;
+  logic fab_sent;
+  logic ring_sent;
+
+  sync_bit u_phy_gone       (.clk(clk_core), .d(phy_sent),  .q(phy_gone));
+  sync_bit u_fab_gone       (.clk(clk_core), .d(fab_sent),  .q(fab_gone));
+  sync_bit u_ring_gone      (.clk(clk_core), .d(ring_sent), .q(ring_gone));
+  sync_bit u_core_gone_phy  (.clk(clk_phy),  .d(core_sent), .q(core_gone_phy));
+  sync_bit u_core_gone_fab  (.clk(clk_fab),  .d(core_sent), .q(core_gone_fab));
+  sync_bit u_core_gone_ring (.clk(clk_ring), .d(core_sent), .q(core_gone_ring));
 
   // ACKNOWLEDGES RETURNED
   logic core_ack_phy;
@@ -68,31 +73,35 @@ module reset_ctrl (
 
   // INTERNAL RESETS
   reset_hold #(.PEERS(3), .WAIT(CORE_WAIT), .EXTRA(CORE_EXTRA)) u_core_hold (
-    .clk     (clk_core),
-    .rst_raw (core_raw),
-    .ack     ({core_ack_ring, core_ack_fab, core_ack_phy}),
-    .rst     (rst_core)
+    .clk      (clk_core),
+    .rst_raw  (core_raw),
+    .ack      ({core_ack_ring, core_ack_fab, core_ack_phy}),
+    .rst      (rst_core),
+    .rst_sent (core_sent)
   );
 
   reset_hold #(.PEERS(1), .WAIT(PEER_WAIT), .EXTRA(PEER_EXTRA)) u_phy_hold (
-    .clk     (clk_phy),
-    .rst_raw (phy_raw),
-    .ack     (phy_ack),
-    .rst     (rst_phy)
+    .clk      (clk_phy),
+    .rst_raw  (phy_raw),
+    .ack      (phy_ack),
+    .rst      (rst_phy),
+    .rst_sent (phy_sent)
   );
 
   reset_hold #(.PEERS(1), .WAIT(PEER_WAIT), .EXTRA(PEER_EXTRA)) u_fab_hold (
-    .clk     (clk_fab),
-    .rst_raw (fab_raw),
-    .ack     (fab_ack),
-    .rst     (rst_fab)
+    .clk      (clk_fab),
+    .rst_raw  (fab_raw),
+    .ack      (fab_ack),
+    .rst      (rst_fab),
+    .rst_sent (fab_sent)
   );
 
   reset_hold #(.PEERS(1), .WAIT(PEER_WAIT), .EXTRA(PEER_EXTRA)) u_ring_hold (
-    .clk     (clk_ring),
-    .rst_raw (ring_raw),
-    .ack     (ring_ack),
-    .rst     (rst_ring)
+    .clk      (clk_ring),
+    .rst_raw  (ring_raw),
+    .ack      (ring_ack),
+    .rst      (rst_ring),
+    .rst_sent (ring_sent)
   );
 
 endmodule

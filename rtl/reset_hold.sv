@@ -6,13 +6,15 @@ module reset_hold #(
 ) (
   input  logic             clk,
   input  logic             rst_raw,    // raw reset, already synchronised
-  input  logic [PEERS-1:0] ack,        // each peer's view of rst, synchronised back
-  output logic             rst
+  input  logic [PEERS-1:0] ack,        // each peer's view of rst_sent, synchronised back
+  output logic             rst,
+  output logic             rst_sent    // rst one cycle later, for the peers' synchronisers
 );
 
   localparam int LAST = WAIT + EXTRA;
   localparam int CW   = $clog2(LAST + 1);
 
+  logic             hold_q;
   logic             rst_q;
   logic [CW-1:0]    count_q;
   logic [PEERS-1:0] low_seen_q;
@@ -28,7 +30,7 @@ module reset_hold #(
 
   // PEER ACKNOWLEDGES
   always_ff @(posedge clk) begin
-    if (rst_raw && !rst_q)
+    if (rst_raw && !hold_q)
       low_seen_q <= '0;
     else
       low_seen_q <= low_seen_q | ~ack;
@@ -37,11 +39,11 @@ module reset_hold #(
   // RESET HOLD
   always_ff @(posedge clk) begin
     if (rst_raw) begin
-      rst_q   <= 1'b1;
+      hold_q  <= 1'b1;
       count_q <= '0;
-    end else if (rst_q) begin
+    end else if (hold_q) begin
       if (count_q == CW'(LAST))
-        rst_q <= 1'b0;
+        hold_q <= 1'b0;
       else if (count_q > CW'(WAIT))
         count_q <= count_q + 1'b1;
       else if (acked)
@@ -52,6 +54,15 @@ module reset_hold #(
   end
 
   // the synchronised raw reset acts at once, so ports close a cycle sooner
-  assign rst = rst_q || rst_raw;
+  assign rst = hold_q || rst_raw;
+
+  // RESET SENT TO THE PEERS
+  // The peers take a flop, never the OR. When the hold ends on the edge at
+  // which the raw reset rises again, the OR can dip and hold_q is low for a
+  // cycle, and a peer could take either as a release that never happened.
+  always_ff @(posedge clk)
+    rst_q <= rst;
+
+  assign rst_sent = rst_q;
 
 endmodule

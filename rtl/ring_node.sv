@@ -21,7 +21,10 @@ module ring_node (
   output logic [2:0][15:0]   reg_power,
   output logic [2:0]         reg_mode,
   output logic [3:0][31:0]   reg_ring_base,
-  output logic [3:0][3:0]    reg_ring_size
+  output logic [3:0][3:0]    reg_ring_size,
+  output logic               reg_written_control,   // written since the last ring reset
+  output logic [2:0][6:0]    reg_written_link,      // by address bits 2:0
+  output logic [3:0][1:0]    reg_written_ring       // base, size
 );
 
   localparam logic [3:0]  NODE      = 4'd5;
@@ -166,6 +169,30 @@ module ring_node (
     end
   end
 
+  // WRITTEN FLAGS
+  // The clk_core side copies only registers written since the last ring reset, so a
+  // ring reset alone leaves the configuration in force until the host writes again.
+  logic            written_control_q;
+  logic [2:0][6:0] written_link_q;
+  logic [3:0][1:0] written_ring_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_control_q <= 1'b0;
+      written_link_q    <= '0;
+      written_ring_q    <= '0;
+    end else if (apply_write) begin
+      if (address == 8'h01)
+        written_control_q <= 1'b1;
+      for (int n = 0; n < 3; n++)
+        if (link_hit[n])
+          written_link_q[n][address[2:0]] <= 1'b1;
+      for (int a = 0; a < 4; a++)
+        if (aci_hit[a])
+          written_ring_q[a][address[0]] <= 1'b1;
+    end
+  end
+
   // READ BACK
   logic [31:0] read_data;
 
@@ -277,5 +304,9 @@ module ring_node (
   assign reg_mode      = mode_q;
   assign reg_ring_base = base_q;
   assign reg_ring_size = size_q;
+
+  assign reg_written_control = written_control_q;
+  assign reg_written_link    = written_link_q;
+  assign reg_written_ring    = written_ring_q;
 
 endmodule

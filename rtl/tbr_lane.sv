@@ -557,7 +557,7 @@ module tbr_lane #(
 
   assign sel_valid      = (ctrl_q == C_SELECT || (ctrl_q == C_DRAIN && sel_pending_q)) && clk_en;
   assign sel_pref_aci   = trig_user[47:46];
-  assign sel_pref_level = trig_user[39];
+  assign sel_pref_level = trig_user[45];
   assign sel_tid_limit  = trig_user[44:42];
 
   always_ff @(posedge clk_core) begin

@@ -197,6 +197,9 @@ module tbr_top #(
   logic [2:0]         reg_mode;
   logic [3:0][31:0]   reg_ring_base;
   logic [3:0][3:0]    reg_ring_size;
+  logic               reg_written_control;
+  logic [2:0][6:0]    reg_written_link;
+  logic [3:0][1:0]    reg_written_ring;
 
   ring_node u_ring (
     .clk            (clk_ring),
@@ -217,7 +220,10 @@ module tbr_top #(
     .reg_power      (reg_power),
     .reg_mode       (reg_mode),
     .reg_ring_base  (reg_ring_base),
-    .reg_ring_size  (reg_ring_size)
+    .reg_ring_size  (reg_ring_size),
+    .reg_written_control (reg_written_control),
+    .reg_written_link    (reg_written_link),
+    .reg_written_ring    (reg_written_ring)
   );
 
   logic [2:0]         cfg_enable;
@@ -246,6 +252,9 @@ module tbr_top #(
     .reg_mode       (reg_mode),
     .reg_ring_base  (reg_ring_base),
     .reg_ring_size  (reg_ring_size),
+    .reg_written_control (reg_written_control),
+    .reg_written_link    (reg_written_link),
+    .reg_written_ring    (reg_written_ring),
     .cfg_enable     (cfg_enable),
     .cfg_aid        (cfg_aid),
     .cfg_mac        (cfg_mac),

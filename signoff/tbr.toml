@@ -72,12 +72,6 @@ modes = ["func"]
 reason = "each raw reset enters only the two-flop reset synchroniser of its own domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_reset.u_core_sync.rst", "u_reset.u_phy_sync.rst", "u_reset.u_fab_sync.rst", "u_reset.u_ring_sync.rst"]
-modes = ["func"]
-reason = "a domain's synchronised reset, held until every peer acknowledges it, reaches the peers only through their sync_bit chains"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*.u_rx_fifo.wgray_q", "u_lane*.u_rx_fifo.rgray_q", "u_lane*.u_tx_fifo.wgray_q", "u_lane*.u_tx_fifo.rgray_q", "u_lane*.u_vec_fifo.wgray_q", "u_lane*.u_vec_fifo.rgray_q", "u_prefetch.u_pay_fifo.wgray_q", "u_prefetch.u_pay_fifo.rgray_q", "u_prefetch.u_req_fifo.wgray_q", "u_prefetch.u_req_fifo.rgray_q", "u_prefetch.u_fab.wr_gray"]
 reason = "Gray pointers of the lane, payload and request FIFOs and of the descriptor cache writes"
@@ -89,8 +83,8 @@ reason = "toggle events and a Gray count of sent words, each one bit changing at
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.u_core_hold.rst_q", "u_reset.u_phy_hold.rst_q", "u_reset.u_fab_hold.rst_q", "u_reset.u_ring_hold.rst_q", "u_reset.u_core_gone_*.q", "u_reset.u_phy_gone.q", "u_reset.u_fab_gone.q", "u_reset.u_ring_gone.q"]
-reason = "held reset levels and their acknowledges, each a single level between domains"
+from = ["u_reset.u_core_hold.rst_sent", "u_reset.u_phy_hold.rst_sent", "u_reset.u_fab_hold.rst_sent", "u_reset.u_ring_hold.rst_sent", "u_reset.u_core_gone_*.q", "u_reset.u_phy_gone.q", "u_reset.u_fab_gone.q", "u_reset.u_ring_gone.q"]
+reason = "each domain's internal reset, registered after its hold and raw reset are joined, and each peer's synchronised view of it sent back as the acknowledge"
 
 [[crossing]]
 scheme = "qualified"

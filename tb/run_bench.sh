@@ -2,12 +2,16 @@
 set -e
 
 rtl=rtl
-if [ "$1" = "--rtl" ]; then
-  rtl=$2
-  shift 2
-fi
+defines=
+while true; do
+  case "$1" in
+    --rtl) rtl=$2; shift 2 ;;
+    --depth) defines="+define+PHY_FIFO_DEPTH=$2"; shift 2 ;;
+    *) break ;;
+  esac
+done
 if [ $# -lt 2 ]; then
-  echo "usage: tb/run_bench.sh [--rtl DIR] OUT TEST [PLUSARG...]" >&2
+  echo "usage: tb/run_bench.sh [--rtl DIR] [--depth WORDS] OUT TEST [PLUSARG...]" >&2
   exit 2
 fi
 out=$1
@@ -19,11 +23,18 @@ mkdir -p "$out"
 # The RTL and bench file lists come from design.json, as in the sign-off.
 rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s#rtl/#$rtl/#g")
 bench_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+# A build with another --depth or RTL folder than the last one in OUT starts afresh.
 newer=$(find $rtl_files $bench_files -newer "$out/obj/bench" 2>/dev/null || echo build)
+options="$rtl $defines"
+if [ "$(cat "$out/obj/options" 2>/dev/null)" != "$options" ]; then
+  newer=build
+fi
 if [ ! -x "$out/obj/bench" ] || [ -n "$newer" ]; then
-  verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  rm -f "$out/obj/options"
+  verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$out/obj" -o bench --top-module tbr_tb -Itb/models \
-    $rtl_files $bench_files > "$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; exit 1; }
+    $defines $rtl_files $bench_files > "$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; exit 1; }
+  echo "$options" > "$out/obj/options"
 fi
 
 # RUN

@@ -9,7 +9,7 @@ module tbr_tb;
   localparam int OWN_RECORD = 500;  // first record that the bench writes itself
   localparam int MAX_DESC = 512;
   localparam int MAX_INDEX = 1024;
-  localparam int BUF_BYTES = 32768;
+  localparam int BUF_BYTES = 131072;
   localparam int LOG_SIZE = 4096;
   localparam int QUEUE = 64;
   localparam int AXI_QUEUE = 512;
@@ -59,6 +59,10 @@ module tbr_tb;
       $display("clk_core period %0.3f ns", core_period);
     end
   end
+
+`ifdef PHY_FIFO_DEPTH
+  initial $display("PHY_FIFO_DEPTH %0d", `PHY_FIFO_DEPTH);
+`endif
 
   always #(core_period / 2.0) clk_core = ~clk_core;
   always #1.5625 clk_phy = ~clk_phy;
@@ -125,7 +129,11 @@ module tbr_tb;
     end
   end
 
+`ifdef PHY_FIFO_DEPTH
+  tbr_top #(.PHY_FIFO_DEPTH(`PHY_FIFO_DEPTH)) dut (
+`else
   tbr_top dut (
+`endif
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .clk_phy(clk_phy),
@@ -271,6 +279,7 @@ module tbr_tb;
   int axi_latency_max = 40;
   int axi_stall = 0;
   bit axi_hold = 1'b0;
+  bit abort_allowed = 1'b0;         // a slow fabric may underrun any PSDU
 
   // HELPERS
   function automatic logic [7:0] crc8(logic [15:0] d);
@@ -706,7 +715,7 @@ module tbr_tb;
         pa_stop[link] = 1'b1;
         return;
       end
-      length = int'(d[15:2]);
+      length = int'({d[3:2], d[15:4]});
       if (d[0]) begin
         if (length != 0) fail($sformatf("%s: EOF delimiter with length at %0d", where, at));
         if (pa_eof_start[link] < 0) pa_eof_start[link] = at;
@@ -1028,7 +1037,7 @@ module tbr_tb;
             expect_head[l]++;
           end
           resp_active[l] = 1'b1;
-          resp_may_abort[l] = resp_optional[l];
+          resp_may_abort[l] = resp_optional[l] || abort_allowed;
           txvec_count[l] = 0;
           parse_start(l);
           if (!txvec_seen_valid[l]) txvec_offered[l] = core_cycle;
@@ -1304,6 +1313,44 @@ module tbr_tb;
       axi_arready <= fab_first || (fab_grace == 0 && (axi_stall == 0 || ($urandom % 10) >= axi_stall));
       fab_first = 1'b0;
       if (fab_grace > 0) fab_grace--;
+    end
+  end
+
+  // OUTSTANDING BEATS
+  // Beats issued and not yet returned per ARID, against the fabric's limit of 256
+  // payload and 8 descriptor beats per ACI. The fabric is reset with rst_fab_n and
+  // then owes nothing, so the counts clear with it.
+  localparam int PAYLOAD_BEATS_MAX = 256;
+  localparam int DESC_BEATS_MAX = 8;
+
+  int beats_owed [16];
+  int beats_peak [16];
+
+  initial begin
+    for (int i = 0; i < 16; i++) begin
+      beats_owed[i] = 0;
+      beats_peak[i] = 0;
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    int limit;
+    if (fab_down) begin
+      for (int i = 0; i < 16; i++) beats_owed[i] = 0;
+    end else begin
+      if (axi_rvalid && axi_rready) begin
+        if (beats_owed[axi_rid] == 0) fail($sformatf("AXI beat of ID %0h returned unasked", axi_rid));
+        else beats_owed[axi_rid]--;
+      end
+      if (axi_arvalid && axi_arready) begin
+        limit = axi_arid[3] ? PAYLOAD_BEATS_MAX : DESC_BEATS_MAX;
+        if (beats_owed[axi_arid] <= limit && beats_owed[axi_arid] + int'(axi_arlen) + 1 > limit)
+          fail($sformatf("%0d %0s beats of ACI %0d outstanding (ARID %0h, limit %0d)",
+                         beats_owed[axi_arid] + int'(axi_arlen) + 1,
+                         axi_arid[3] ? "payload" : "descriptor", axi_arid[1:0], axi_arid, limit));
+        beats_owed[axi_arid] += int'(axi_arlen) + 1;
+        if (beats_owed[axi_arid] > beats_peak[axi_arid]) beats_peak[axi_arid] = beats_owed[axi_arid];
+      end
     end
   end
 
@@ -1815,11 +1862,11 @@ module tbr_tb;
   // its word count. The AP Tx Power field is 40 (20 dBm) and the target is full power.
   function automatic int trigger_words(int start, int aid, int ul_length, int gi_ltf,
                                        int ru_index, int mcs, int duration, logic [47:0] ra,
-                                       logic [47:0] ta);
+                                       logic [47:0] ta, int preferred = 0);
     logic [7:0] frame [40];
     logic [63:0] common = {27'd0, 1'b0, 2'd0, 6'd40, 1'b0, 1'b0, 3'd0, 1'b0, 2'(gi_ltf), 4'd0,
                            12'(ul_length), 4'd0};
-    logic [47:0] user = {2'd0, 1'b0, 3'd7, 2'd0, 1'b0, 7'd127, 3'd0, 3'd0, 1'b0, 4'(mcs), 1'b0,
+    logic [47:0] user = {2'(preferred), 1'b0, 3'd7, 2'd0, 1'b0, 7'd127, 3'd0, 3'd0, 1'b0, 4'(mcs), 1'b0,
                          8'(ru_index << 1), 12'(aid)};
     logic [31:0] c = 32'hFFFF_FFFF;
     int length = 34;
@@ -1957,15 +2004,23 @@ module tbr_tb;
   endtask
 
   // Links as the model configures them, the AC_BE ring of the wrap run and small
-  // rings for the other ACs.
-  task automatic configure_links();
+  // rings for the other ACs, unless the caller gives one ring of its own.
+  task automatic configure_links(int aci = 0, logic [31:0] base = WRAP_RING,
+                                 int size = WRAP_RING_SIZE);
     params[0] = WRAP_RING;
     params[4] = WRAP_RING_SIZE;
     for (int a = 1; a < 4; a++) begin
       params[a] = WRAP_RING + 32'(a * 32'h1000);
       params[4 + a] = 4;
     end
+    params[aci] = base;
+    params[4 + aci] = size;
     while (restarts_seen < 1 || restart_pending) @(posedge clk_core);
+    write_registers();
+    wait_ring(200000);
+  endtask
+
+  function automatic void write_registers();
     for (int l = 0; l < 3; l++) begin
       logic [47:0] mac = 48'h02A0B0C00010 + 48'(l);
       logic [47:0] bssid = 48'h02D0E0F00020 + 48'(l);
@@ -1974,14 +2029,15 @@ module tbr_tb;
       register_write(8'(8'h12 + 8 * l), {16'd0, mac[47:32]});
       register_write(8'(8'h13 + 8 * l), bssid[31:0]);
       register_write(8'(8'h14 + 8 * l), {16'd0, bssid[47:32]});
+      register_write(8'(8'h15 + 8 * l), 32'h0000_F614);
+      register_write(8'(8'h16 + 8 * l), 32'd0);
     end
     for (int a = 0; a < 4; a++) begin
       register_write(8'(8'h30 + 2 * a), params[a]);
       register_write(8'(8'h31 + 2 * a), params[4 + a]);
     end
     register_write(8'h01, 32'h7);
-    wait_ring(200000);
-  endtask
+  endfunction
 
   // DIRECTED: TXVECTOR HELD ACROSS A CLK_CORE RESET
   // Every PHY holds the first TXVECTOR word of a response through a clk_core reset.
@@ -2110,6 +2166,175 @@ module tbr_tb;
              wrap_reported, triggers, txl_count[0], txl_count[1], txl_count[2], row_wrap_at, index_wrap_at);
   endtask
 
+  // DIRECTED: BENCH-MADE MPDUS
+  // Random payload bytes at a random alignment from payload_next up. The sequence number
+  // is the descriptor's own number.
+  logic [31:0] payload_next = 32'h0008_0000;
+
+  function automatic void add_mpdus(int aci, int count, int min_bytes, int max_bytes);
+    int tids [4][2] = '{'{0, 3}, '{1, 2}, '{4, 5}, '{6, 7}};
+    int d;
+    int length;
+    logic [31:0] address;
+    for (int k = 0; k < count; k++) begin
+      d = desc_count[aci];
+      length = min_bytes + int'($urandom % (max_bytes - min_bytes + 1));
+      address = payload_next + 32'($urandom % 16);
+      if (d >= MAX_DESC || epoch_len[aci] >= MAX_INDEX || address + 32'(length) > 32'(MEM_WORDS * 16)) begin
+        fail("bench-made descriptors run out");
+        return;
+      end
+      for (int i = 0; i < length; i++)
+        mem[(address + 32'(i)) >> 4][int'((address + 32'(i)) % 16) * 8 +: 8] = 8'($urandom);
+      descs[aci * MAX_DESC + d] = {2'b00, 12'(d), 4'(tids[aci][$urandom % 2]), address, 14'(length)};
+      desc_by_seq[aci][d] = d;
+      epoch_desc[aci][epoch_len[aci]] = d;
+      index_of_desc[aci][d] = epoch_len[aci];
+      epoch_len[aci]++;
+      desc_count[aci]++;
+      payload_next = address + 32'(length);
+    end
+  endfunction
+
+  // A trigger on link for a PSDU of min_bytes to max_bytes that prefers aci. RU 242 at
+  // MCS 7 carries 1170 bits a symbol, and the UL Length is the shortest for the symbols.
+  function automatic void own_trigger(int link, int min_bytes, int max_bytes, int aci);
+    logic [47:0] ta = 48'h02112233440A;
+    int low = (8 * min_bytes + 22 + 1169) / 1170;
+    int high = (8 * max_bytes + 22) / 1170;
+    int symbols = low + int'($urandom % (high - low + 1));
+    int ul_length = 3 * ((symbols * 144 + 248 + 39) / 40) - 5;
+    int count;
+    int length;
+    count = trigger_words(32 * link, 12'h101 + 17 * link, ul_length, 0, 61, 7, 30000,
+                          48'h02A0B0C00010 + 48'(link), ta, aci);
+    plan_record(OWN_RECORD + link, link, ul_length, 0, 61, 7, 30000, ta, 8'd20, 8'd0);
+    length = int'(record_word(OWN_RECORD + link, 5));
+    if (length < min_bytes || length > max_bytes)
+      fail($sformatf("bench trigger plans %0d bytes, not %0d to %0d", length, min_bytes, max_bytes));
+    rx_push(link, 32 * link, count, OWN_RECORD + link);
+  endfunction
+
+  function automatic bit link_open(int link);
+    if (resp_active[link] || rx_busy[link] || rxq_head[link] != rxq_tail[link]) return 1'b0;
+    for (int i = expect_head[link]; i < expect_tail[link]; i++)
+      if (!expect_optional[link][i % QUEUE]) return 1'b0;
+    return core_cycle - ppdu_end_cycle[link] > 300;
+  endfunction
+
+  function automatic int unreported(int aci);
+    int count = 0;
+    for (int i = 0; i < posted[aci]; i++) if (status_seen[aci][i] == 0) count++;
+    return count;
+  endfunction
+
+  task automatic wait_restarts(longint timeout_ns);
+    realtime begun = $realtime;
+    while ((restarts_seen < restarts_expected || restart_pending) && $realtime - begun < real'(timeout_ns))
+      @(posedge clk_core);
+    if (restarts_seen < restarts_expected) fail("no RESTART status after the reset");
+  endtask
+
+  // Triggers on links 0 to links - 1 whenever they are open, until every posted MPDU of
+  // aci has a status.
+  task automatic drain(int aci, int links, int min_bytes, int max_bytes);
+    int left;
+    int left_before = -1;
+    longint progress_at = core_cycle;
+    forever begin
+      @(negedge clk_core);
+      left = unreported(aci);
+      if (left == 0 && restarts_seen == restarts_expected && !restart_pending) break;
+      if (left != left_before) begin
+        left_before = left;
+        progress_at = core_cycle;
+      end else if (core_cycle - progress_at > 100000) begin
+        fail($sformatf("no status for 100,000 cycles: %0d of %0d posted MPDUs of ACI %0d have none",
+                       left, posted[aci], aci));
+        break;
+      end
+      if (left == 0 || restart_pending || restarts_seen != restarts_expected) continue;
+      for (int l = 0; l < links; l++) if (link_open(l)) own_trigger(l, min_bytes, max_bytes, aci);
+    end
+    wait_idle(200000);
+  endtask
+
+  // DIRECTED: PAYLOAD WINDOW ACROSS A RESET
+  // Large AC_BK MPDUs are fetched at a fabric latency of 600 to 900 clk_fab cycles and
+  // sent on every link, and rst_phy_n (domain 1) or rst_core_n (domain 0) is pulsed for
+  // 10 cycles 1 to 6 us into the PSDUs. A clk_core reset waits for a payload burst to be
+  // issued, and is left out of a round whose window is full. A PSDU may underrun at this
+  // latency. The beat monitor watches the limits throughout.
+  task automatic window_reset_case(int domain);
+    localparam int ROUNDS = 12;
+    realtime begun;
+    int bursts;
+    int resets = 0;
+    configure_links(1, 32'h0004_4000, 8);
+    axi_latency_min = 600;
+    axi_latency_max = 900;
+    abort_allowed = 1'b1;
+    tid_update(1, 80000);
+    tid_update(2, 50000);
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      if (unreported(1) < 12) begin
+        add_mpdus(1, 12, 3000, 6000);
+        post(1, 12);
+      end
+      wait_ns(3000);
+      for (int l = 0; l < 3; l++) own_trigger(l, 8000, 12000, 1);
+      begun = $realtime;
+      while (!(psdu_active[0] || psdu_active[1] || psdu_active[2]) && $realtime - begun < 40000.0)
+        @(posedge clk_phy);
+      if (!(psdu_active[0] || psdu_active[1] || psdu_active[2])) fail("no PSDU started");
+      wait_ns(1000 + longint'($urandom % 5001));
+      if (domain == 0) begin
+        bursts = burst_tail[9];
+        begun = $realtime;
+        while (burst_tail[9] == bursts && $realtime - begun < 10000.0) @(posedge clk_fab);
+      end
+      if (domain != 0 || burst_tail[9] != bursts) begin
+        pulse(domain, 10, int'($urandom % 1000), 1'b0);
+        resets++;
+      end
+      wait_restarts(20000);
+      wait_idle(200000);
+    end
+    if (resets < ROUNDS / 2) fail($sformatf("%0d of %0d resets came with payload bursts issued", resets, ROUNDS));
+
+    // the rest without resets
+    drain(1, 3, 8000, 12000);
+  endtask
+
+  // DIRECTED: RING RESET WITH DESCRIPTORS POSTED
+  // 200 short AC_BE MPDUs, more than the cache holds, in a ring of 256 entries away from
+  // address 0. The ring is reset while link 0 sends, the host writes its settings back
+  // unchanged as soon as the ring answers and posts nothing new, and further triggers on
+  // link 0 must send every posted MPDU once, in ring order. Every descriptor read is
+  // checked against the ring, from the first cycle after the reset on.
+  task automatic ring_reset_case();
+    realtime begun;
+    configure_links(0, 32'h0004_0800, 8);
+    tid_update(0, 9000);
+    tid_update(3, 4000);
+    add_mpdus(0, 200, 1, 60);
+    post(0, 200);
+    wait_ns(2000);
+    own_trigger(0, 6000, 9000, 0);
+    begun = $realtime;
+    while (!psdu_active[0] && $realtime - begun < 40000.0) @(posedge clk_phy);
+    if (!psdu_active[0]) fail("link 0 never transmitted");
+
+    pulse(3, 50, int'($urandom % 1000), 1'b1);
+    @(posedge clk_ring);
+    wait_ring(20000);
+    write_registers();
+    wait_ring(200000);
+
+    drain(0, 1, 6000, 9000);
+  endtask
+
   // MAIN
   initial begin
     string folder;
@@ -2121,7 +2346,8 @@ module tbr_tb;
     for (int i = 0; i < 16; i++) params[i] = '0;
     for (int i = 0; i < MEM_WORDS; i++) mem[i] = '0;
     wrap_mode = test_name == "wrap";
-    if (wrap_mode || test_name == "txvector_reset") begin
+    if (wrap_mode || test_name == "txvector_reset" || test_name == "window_reset_phy" ||
+        test_name == "window_reset_core" || test_name == "ring_reset_posted") begin
       params[12] = 32'd65536;
       params[13] = 32'd2000;
     end else begin
@@ -2137,6 +2363,7 @@ module tbr_tb;
       $error("no case files");
       $finish;
     end
+    if ($value$plusargs("seed=%d", params[12])) $display("seed %0d", params[12]);
     void'($urandom(params[12]));
 
     for (int a = 0; a < 4; a++) begin
@@ -2207,6 +2434,12 @@ module tbr_tb;
       wrap_case();
     end else if (test_name == "txvector_reset") begin
       txvector_reset_case();
+    end else if (test_name == "window_reset_phy") begin
+      window_reset_case(1);
+    end else if (test_name == "window_reset_core") begin
+      window_reset_case(0);
+    end else if (test_name == "ring_reset_posted") begin
+      ring_reset_case();
     end else begin
       run_steps();
       if (test_name == "exact_fit") txvector_hold_case();
@@ -2219,6 +2452,9 @@ module tbr_tb;
     $display("held word cycles: %0d %0d %0d (tx) %0d %0d %0d (txvec) %0d (hq_sts) %0d (ring_out) %0d (axi_ar)",
              held_cycles[0], held_cycles[1], held_cycles[2], held_cycles[3], held_cycles[4],
              held_cycles[5], held_cycles[6], held_cycles[7], held_cycles[8]);
+    $display("AXI beats outstanding at most: payload %0d %0d %0d %0d, descriptor %0d %0d %0d %0d",
+             beats_peak[8], beats_peak[9], beats_peak[10], beats_peak[11],
+             beats_peak[0], beats_peak[1], beats_peak[2], beats_peak[3]);
     $display("%s: %0d PSDU words on links 0 to 2: %0d %0d %0d", test_name,
              tx_words_total[0] + tx_words_total[1] + tx_words_total[2],
              tx_words_total[0], tx_words_total[1], tx_words_total[2]);
