@@ -2,7 +2,8 @@ Verification
 ============
 
 The top-level testbench ``tbr_tb`` (``tb/tbr_tb.sv``) checks ``tbr_top`` against the
-interface note alone. It instantiates the block once with its default parameters,
+interface note alone. It instantiates the block once with its default parameters
+(``tb/run_bench.sh --depth`` builds it at another ``PHY_FIFO_DEPTH``),
 drives every port from models of its neighbours, and parses what comes out. It
 never looks inside the block. The reference model ``model/tbr_model.py`` writes the
 cases that the bench reads, and ``python3 model/tbr_model.py`` regenerates all of
@@ -79,8 +80,9 @@ Every PSDU is parsed, not compared word by word:
   word (``_last`` and ``_abort``) and no PSDU.
 * ``_first``, ``_last``, the byte count of the last word, a ``_tx_valid`` that
   stays high inside a PSDU, and a length of exactly ``psdu_length``.
-* Every delimiter's CRC-8, signature and reserved bit. Zero-length delimiters are
-  allowed anywhere between subframes and before EOF padding.
+* Every delimiter's CRC-8, signature and reserved bit, and its 14-bit MPDU length
+  with the two high bits in B2-B3. Zero-length delimiters are allowed anywhere
+  between subframes and before EOF padding.
 * Each MPDU's FCS, Frame Control, Duration, the three addresses, sequence number,
   retry bit, QoS Control with TID and Queue Size, and every payload byte against
   memory. The PSDU is parsed as its words arrive, and an MPDU counts as
@@ -104,6 +106,9 @@ Across PSDUs and statuses:
   a ``RESTART`` waits on ``hq_sts_`` must bring a second one. Because the clk_core
   side learns of a clk_fab reset through synchronisers, an update taken in the
   first 8 clk_core cycles of that reset counts as taken before it.
+* At no time are more than 256 payload beats or 8 descriptor beats of one ACI
+  issued on the AXI port and not yet returned. The counts run through clk_core
+  resets and clear with rst_fab_n, when the fabric drops its bursts.
 * From each ``RESTART`` on, a descriptor read covers only ring entries below the
   producer index taken since that ``RESTART``, rounded up to a whole 16-byte beat.
   With no producer update taken yet, no descriptor may be read at all.
@@ -196,7 +201,8 @@ run              what it covers
                  before to 5 after the last word of a PSDU's second MPDU, and a
                  producer update offered during a 100-cycle rst_fab_n
 ``reset_ring``   rst_ring_n for 6 cycles during traffic, a read of ``ID`` in the
-                 first cycle after release, reconfiguration, then traffic
+                 first cycle after release, the kept configuration, then
+                 reconfiguration and traffic
 ``pulses``       2-cycle pulses of each reset, twice each at different phases, each
                  during a PSDU and followed by a response on another link
 ``selection``    24 responses on the three links with RSSI from -128 to +127 dBm
@@ -222,10 +228,10 @@ run              what it covers
                  by a response
 ================ ====================================================================
 
-The ``reset_ring`` run also checks that after the ring reset, with no write in
-between, a trigger for the old AID on a link whose ``CONTROL`` bit is back to 0 is
-not answered. Once ``CONTROL`` is written, the next response must use AID 0 and the
-reset MAC address, BSSID and ``LINK_POWER``.
+The ``reset_ring`` run also checks that after the ring reset ``CONTROL``,
+``LINK_AID`` and ``LINK_POWER`` read back their reset values while link 0 still
+answers with its old AID, MAC address and power. Once ``CONTROL`` is written
+with 1 alone, link 1 must not answer and link 0 must.
 
 Held words in the runs
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -342,11 +348,64 @@ note.
 make target                 run                        in CI
 =========================== ========================== =======================
 ``bench-wrap``              ``wrap``                   yes
-``bench-txvector-reset``    ``txvector_reset``         no, a listed miss
+``bench-txvector-reset``    ``txvector_reset``         yes
+``bench-fields``            ``delimiters``,            yes
+                            ``trigger_fields``
+``bench-posted``            ``window_reset_phy``,      yes
+                            ``window_reset_core``,
+                            ``ring_reset_posted``
+``bench-fifo-depth``        ``workload`` and ``long``  yes
+                            at depths 24 and 12
 ``bench-own-rejects``       ``wrap`` on faulty RTL,    yes
                             ``exact_fit`` with its
-                            two bench faults
+                            two bench faults,
+                            ``txvector_reset`` and
+                            depth 24 on faulty RTL
 =========================== ========================== =======================
+
+The sign-off bench takes at most twelve runs, so these stay outside it, and
+their runs do not count toward its coverage and mutant figures.
+
+===================== ==============================================================
+run                   what it covers
+===================== ==============================================================
+``delimiters``        a trigger alone in an HE SU A-MPDU and in an aggregated HT
+                      PSDU, and behind data MPDUs of 4,200 and 9,000 octets whose
+                      delimiters use B2-B3. Their payloads hold delimiters of 4,095
+                      octets where a receiver that reads only B4-B15 would look
+                      next. Then one PSDU of AC_VI with MPDUs of 130, 5,030 and 9,030
+                      octets, and a QoS Null
+``trigger_fields``    non-HT triggers whose N_DBPS is rounded once over all streams:
+                      996 tones at MCS 11 and NSS 2 (PSDU length 73,995), 2x996 tones
+                      at MCS 9 and NSS 2 (9,797) and at MCS 11 and NSS 3 (6,123).
+                      Then, with only AC_BE posted, AC Preference Level in User Info
+                      bit 45 against the reserved bit 39. Level 1 with Preferred
+                      AC_VO or AC_VI gives a QoS Null, and level 0, or Preferred
+                      AC_BK or AC_BE, gives AC_BE data
+``window_reset_phy``  AXI read latency of 600 to 900 clk_fab cycles, about 12 MPDUs
+                      of 3,000 to 6,000 bytes kept posted on AC_BK, triggers on each
+                      link for 8,000 to 12,000 bytes preferring AC_BK, and twelve
+                      10-cycle rst_phy_n pulses 1 to 6 us after the PSDUs start.
+                      Every posted MPDU must end with a status
+``window_reset_core`` the same with 10-cycle rst_core_n pulses, each while a
+                      payload burst is outstanding
+``ring_reset_posted`` 200 MPDUs of 1 to 60 bytes posted on AC_BE in a ring of 256
+                      entries at 0x00040800, a trigger for 6,000 to 9,000 bytes on
+                      link 0, rst_ring_n for 50 cycles once its PSDU starts, and the
+                      registers written back with equal values. Every descriptor
+                      read must lie in the posted ring from the first cycle after
+                      the reset, and every MPDU must be sent or reported once, in
+                      ring order
+===================== ==============================================================
+
+On the RTL before the repairs that these runs came with, ``delimiters`` ended
+with "the block did not go idle", ``trigger_fields`` with TXVECTOR word 2
+0x00012107 for 0x0001210B, ``window_reset_phy`` and ``window_reset_core`` at 264
+and 258 payload beats of ACI 1 outstanding, ``ring_reset_posted`` with a
+descriptor read at 0x00000050, and the depth runs with a bad FCS at the first
+MPDU. In ``window_reset_phy`` and ``window_reset_core`` any response may end
+with an abort word, because an underrun is allowed at that latency, so a wrong
+abort there goes unseen. The depth runs cover only ``workload`` and ``long``.
 
 Ring index wrap
 ~~~~~~~~~~~~~~~
@@ -395,12 +454,9 @@ after ``RESTART``, then take it. What becomes of the abandoned response is free
 (TXVECTOR, in the interface note), but the next TXVECTOR of every link must be
 framed from its first word. Two more responses follow on every link.
 
-The run fails on the current RTL at 13,393.3 ns with ``link 0: TXVECTOR word
-without _first outside a response``. ``lane_phy_tx`` clears ``vec_loaded_q`` on
-``core_gone`` only while no word is held. After the PHY takes the held word, the
-lane numbers the next TXVECTOR from word 1, which goes out without ``_first``.
-The miss stands in the pending list under ``txvector-reset``. The RTL of this
-layout is not changed, so the run is kept out of CI.
+``bench-own-rejects`` runs it on a copy of ``lane_phy_tx`` that forgets a
+clk_core reset while a TXVECTOR word is held. The lane then numbers the next
+TXVECTOR from word 1, which goes out without ``_first``, and the run fails.
 
 Scan capture
 ------------
