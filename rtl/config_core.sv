@@ -84,22 +84,27 @@ module config_core (
 
   // CONFIGURATION COPY
   // A register not written since the last ring reset keeps the value held here.
-  always_ff @(posedge clk_core) begin
-    if (rst_core && ring_gone) begin
-      cfg_enable    <= '0;
-      cfg_aid       <= '0;
-      cfg_mac       <= '0;
-      cfg_bssid     <= '0;
-      cfg_power_max <= {3{POWER_MAX_RESET}};
-      cfg_power_min <= {3{POWER_MIN_RESET}};
-      cfg_eht       <= '0;
-      cfg_ring_base <= '0;
-      cfg_ring_size <= {4{SIZE_DEFAULT}};
-    end else if (copy) begin
-      if (reg_written_control)
-        cfg_enable <= reg_control;
+  logic power_on;
 
-      for (int n = 0; n < 3; n++) begin
+  assign power_on = rst_core && ring_gone;
+
+  always_ff @(posedge clk_core) begin
+    if (power_on)
+      cfg_enable <= '0;
+    else if (copy && reg_written_control)
+      cfg_enable <= reg_control;
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : g_link_copy
+    always_ff @(posedge clk_core) begin
+      if (power_on) begin
+        cfg_aid[n]       <= '0;
+        cfg_mac[n]       <= '0;
+        cfg_bssid[n]     <= '0;
+        cfg_power_max[n] <= POWER_MAX_RESET;
+        cfg_power_min[n] <= POWER_MIN_RESET;
+        cfg_eht[n]       <= 1'b0;
+      end else if (copy) begin
         if (reg_written_link[n][0])
           cfg_aid[n] <= reg_aid[n];
         if (reg_written_link[n][1])
@@ -117,8 +122,15 @@ module config_core (
         if (reg_written_link[n][6])
           cfg_eht[n] <= reg_mode[n];
       end
+    end
+  end
 
-      for (int a = 0; a < 4; a++) begin
+  for (genvar a = 0; a < 4; a++) begin : g_ring_copy
+    always_ff @(posedge clk_core) begin
+      if (power_on) begin
+        cfg_ring_base[a] <= '0;
+        cfg_ring_size[a] <= SIZE_DEFAULT;
+      end else if (copy) begin
         if (reg_written_ring[a][0])
           cfg_ring_base[a] <= reg_ring_base[a];
         if (reg_written_ring[a][1])

@@ -177,19 +177,27 @@ module ring_node (
   logic [3:0][1:0] written_ring_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       written_control_q <= 1'b0;
-      written_link_q    <= '0;
-      written_ring_q    <= '0;
-    end else if (apply_write) begin
-      if (address == 8'h01)
-        written_control_q <= 1'b1;
-      for (int n = 0; n < 3; n++)
-        if (link_hit[n])
-          written_link_q[n][address[2:0]] <= 1'b1;
-      for (int a = 0; a < 4; a++)
-        if (aci_hit[a])
-          written_ring_q[a][address[0]] <= 1'b1;
+    else if (apply_write && address == 8'h01)
+      written_control_q <= 1'b1;
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : g_link_written
+    always_ff @(posedge clk) begin
+      if (rst)
+        written_link_q[n] <= '0;
+      else if (apply_write && link_hit[n])
+        written_link_q[n] <= written_link_q[n] | (7'd1 << address[2:0]);
+    end
+  end
+
+  for (genvar a = 0; a < 4; a++) begin : g_aci_written
+    always_ff @(posedge clk) begin
+      if (rst)
+        written_ring_q[a] <= '0;
+      else if (apply_write && aci_hit[a])
+        written_ring_q[a] <= written_ring_q[a] | (address[0] ? 2'b10 : 2'b01);
     end
   end
 
