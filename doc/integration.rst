@@ -252,8 +252,11 @@ south    ``ring_``  clk_ring 4,500 ps  4,500 ps  5,200 ps
 Every minimum delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_L``
 (``set_driving_cell``) and every output drives 5 fF (``set_load 5``), in both
 modes. The top must not drive a port more weakly or load it more than that.
-Cell and net delays carry a 5% derate early and late, and the SRAM macros
-10%, because their Liberty is typical-only.
+Cell and net delays carry a 5% derate early and late. The SRAM macros'
+Liberty is typical-only, so their delays and their setup and hold checks carry
+10% (``-cell_check``, with 1.10 on the early side so that a hold check grows).
+Every slack that ends or starts at a macro pin rests on that model and is an
+estimate.
 
 Other ports in ``func``:
 

@@ -154,10 +154,10 @@ core from the synthesised area (flops counted at their scan-flop size) plus the
 macros over 0.53. With the measured 84,746 cells (run r02) that gives a core of
 227.77 x 152.01 um at 52.96%.
 
-The RTL is frozen with the outline below. The RTL is that of commit 4735048,
-unchanged since, and the outline is set in flow/config.mk at commit 8f11b62.
-After the freeze, an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL is frozen with the outline below, and the outline is set in
+flow/config.mk at commit 8f11b62. After the freeze, an RTL change needs a
+reason from a report, a review or a failing test. The RTL of the current
+layout (run r24) is that of commit 1d8d2cc.
 
 ========= ====================== ======================= ==============
 outline   width x height         corners                 area
