@@ -621,12 +621,20 @@ def case_workload():
         case.post(aci, 60)
     case.settle(4000)
     case.reg_read(0x02, 1)
+
+    # The last two rounds send every link an A-MPDU trigger with a second user ahead
+    # of ours. A single-user trigger's delimiter CRC has bit 7 set, the two-user one's clear.
+    second_user = [user_info(0x7FE)]
+    two_user_length = len(basic_trigger(0, 0, 0, common_info(0), second_user * 2))
+    assert delimiter(two_user_length)[2] & 0x80 == 0
     for round_ in range(6):
         for link in range(3):
             pref = (round_ + link) % 4
-            case.trigger(link, fmt=[0, 3, 5][link], ul_length=360 + 30 * link,
+            late = round_ >= 4
+            case.trigger(link, fmt=[2 if late else 0, 3, 5][link], ul_length=360 + 30 * link,
                          ru=122 if link != 1 else 124, mcs=5 + link, pref_aci=pref,
-                         pref_level=1, duration=4000)
+                         pref_level=1, duration=4000,
+                         extra_users=second_user if late else ())
             case.wait(60)
         case.step(OP_RING_PASS, 0x3200 | round_, 0x1000 * round_ + 1)
         case.step(OP_RING_PASS, 0x1600 | round_, 0)

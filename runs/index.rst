@@ -36,6 +36,7 @@ r19   0ff2b58    GDS (clean)    +6.8 ps      0            +2.4 ps  0          0 
 r20   3b7d65e-   global route   +17.5 ps GR  0            +9.7 ps  0          --    --           84,175
 r21   3b2cfa4    GDS (clean)    +7.4 ps      0            +6.5 ps  0          0     12,633       84,175
 r22   2042bcb+   ECO (stopped)  +7.4 ps      --           +6.5 ps  --         --    --           84,175
+r23   1bd0bc8+   global route   +20.1 ps GR  0            +20.0 ps 0          --    --           --
 ===== ========== ============== ============ ============ ======== ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -180,3 +181,9 @@ r22   2042bcb+   ECO (stopped)  +7.4 ps      --           +6.5 ps  --         --
   (WNS and hold are the stage's, before its route). Its route stopped
   three times with DRT-1231 on an untouched scan-enable pin, at 2042bcb,
   d27f7a6 and ec8a734, whose retries did not act. No GDS.
+* r23: a scratch copy of 1bd0bc8 with the delimiter and AC Preference Level
+  repairs and the macro check derate, at six threads, to global route
+  (record r23_repairs_probe). The first try stopped in global route: a leaf
+  pad on the trunk tap of an ungated branch with one register. With that
+  pad after the branch's buffer (commit 6f1abfc) it reached global route
+  with no overflow, clk_core setup +20.1 ps and hold +20.0 ps.
