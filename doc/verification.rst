@@ -157,7 +157,10 @@ run              what it covers
 ================ ====================================================================
 ``workload``     six rounds of triggers on all three links with rotating preferred
                  ACs, non-HT, HE SU and HE MU carriers, and payloads of 64 to 1,504
-                 bytes. Prints the figures.
+                 bytes. In the last two rounds each trigger carries a second User
+                 Info ahead of ours and link 0 uses VHT, so that every link gets
+                 an A-MPDU delimiter whose CRC byte has bit 7 clear (0x5F).
+                 Prints the figures.
 ``formats``      register reads and writes, unmapped addresses, passing packets of
                  other nodes, a trigger in a non-HT PSDU, alone in an HE A-MPDU with
                  an EOF delimiter, behind a data MPDU and a corrupt delimiter, in HT
@@ -534,8 +537,13 @@ caught 25 of 30 mutants in the all draw and 16 of 20 in the control draw. The
 draw follows the RTL's lines, and on the RTL of run r10 (with
 the ``async_fifo``, ``lane_phy_tx``, ``lane_power``, ``lane_status`` and ``lane_build``
 changes of record r10_rebuild) ``make function`` caught 26 of 30 and 16 of
-20, with lines at 97.6% and branches at 95.3%. The four survivors of the all
-draw are below; the ``async_fifo.sv:50`` mutant of the earlier draw is no
+20, with lines at 97.6% and branches at 95.3%. The draw of commit 9980adf's
+RTL left a fifth survivor, bit 7 of link 2's computed delimiter CRC stuck at
+1 (``lane_crc8.sv:31``): every aggregated trigger of the sign-off cases had a
+delimiter CRC byte of 0xDD or 0xB0. With the workload case's two-user
+triggers (CRC byte 0x5F) ``make function`` catches 26 of 30 and 16 of 20,
+with lines at 97.7% and branches at 95.5%. The four survivors of the all
+draw are below; the ``async_fifo.sv:50`` mutant of an earlier draw is no
 longer drawn, since that line changed.
 
 What is not checked
@@ -574,15 +582,16 @@ Mutants that no run can catch
 
 These mutants of the all draw change no output under any input the interface
 allows, although the equivalence proofs that would show it do not finish at this
-size. The first four survive in the draw of r10's RTL (the raised_q mutant is
-now on line 27); the async_fifo one survived in the draw of r09's RTL:
+size. The first four survive in the draws of r10's RTL and of 9980adf (the
+raised_q mutant on line 27, the wake mutant on line 619 of ``tbr_top.sv``);
+the async_fifo one survived in the draw of r09's RTL:
 
 * ``ac_select.sv:95``, bit 0 of the preferred AC's rank stuck at 0 in the
   eligibility comparison of AC_VI. Ranks run from 1 to 4, so ``3 >= rank`` is
   true exactly when bit 2 of the rank is 0, and bit 0 never decides it. The case
   that would matter, the same fault in the comparison of AC_BE, is caught by the
   ``selection`` run.
-* ``lane_power.sv:26``, bit 4 of ``raised_q`` inverted in its hold path.
+* ``lane_power.sv:27``, bit 4 of ``raised_q`` inverted in its hold path.
   ``raised_q`` can flip only while ``run`` is 0, and the power registers load
   only while ``run`` is 1. Planning always takes longer than the four-cycle power
   pipeline, so ``raised_q`` is computed again from the trigger's fields before
@@ -594,7 +603,7 @@ now on line 27); the async_fifo one survived in the draw of r09's RTL:
   so the FIFO never looks full. A PHY that holds ``_txvec_ready`` low cannot fill
   it either, because the lane ignores triggers while it responds, which the held
   TXVECTOR case of ``exact_fit`` checks at the ports.
-* ``tbr_top.sv:610`` (``wake_stage`` stuck at 1) and ``clock_gate.sv:9`` (test
+* ``tbr_top.sv:619`` (``wake_stage`` stuck at 1) and ``clock_gate.sv:9`` (test
   enable of ``g_stage`` inverted). Both only keep the clock of ``g_stage``
   running. While the region's wake term is low, no register of ``desc_read`` or
   ``stage_xbar`` changes when it is clocked, and with the enable held high a
@@ -603,5 +612,5 @@ now on line 27); the async_fifo one survived in the draw of r09's RTL:
 
 The sign-off does not allow the bench to reach inside the design. On r09's
 RTL the five kept the draw under its 85% and stood in the pending list; on
-r10's the four leave it at 86.7%, and they are listed here as the bench's
-known blind spots.
+r10's and on 9980adf's the four leave it at 86.7%, and they are listed here
+as the bench's known blind spots.
