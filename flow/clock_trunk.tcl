@@ -52,40 +52,6 @@ foreach gate {g_lane0 g_lane1 g_lane2 g_stage g_fill g_select g_config} {
   lappend regions [list $gate $icg $x $y]
 }
 
-# A tap inside an M7 corridor cannot be routed: the trunk has only M6 across
-# and M7 along, and the corridor takes M7. In the first try of run r24
-# g_select's tap fell in one, its gate and ungated buffer were legalised a
-# row apart, and the trunk's global route overflowed there. Such a tap moves
-# to the nearer side of the corridor, with room for the ungated buffer 2 um
-# west of it and the enable register 2 um east.
-set corridors {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M7"} {
-    lappend corridors [list [$box xMin] [$box xMax]]
-  }
-}
-set clear_west [expr {4 * $dbu}]
-set clear_east [expr {5 * $dbu}]
-set moved_regions {}
-foreach region $regions {
-  lassign $region gate icg x y
-  foreach corridor $corridors {
-    lassign $corridor low high
-    if {$x + $clear_east > $low && $x - $clear_west < $high} {
-      set west [expr {$low - $clear_east}]
-      set east [expr {$high + $clear_west}]
-      set new_x [expr {$x - $west <= $east - $x ? $west : $east}]
-      puts [format "Tap of %s moved out of the M7 corridor %.2f to %.2f um: x %.2f to %.2f um" \
-        $gate [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] \
-        [expr {$x / double($dbu)}] [expr {$new_x / double($dbu)}]]
-      set x $new_x
-    }
-  }
-  lappend moved_regions [list $gate $icg $x $y]
-}
-set regions $moved_regions
-
 # TRUNK
 # The trunk runs south from the clk_core pin down the middle of the channel
 # west of the third staging bank (6 um of channel, then the 2 um halo), which
