@@ -52,6 +52,22 @@ foreach gate {g_lane0 g_lane1 g_lane2 g_stage g_fill g_select g_config} {
   lappend regions [list $gate $icg $x $y]
 }
 
+# A tap's cells are put on the bottom of a row, so that legalisation keeps
+# the gate and its ungated buffer in one row. The trunk has only M6 across
+# and M7 along, and a tap inside an M7 corridor has no M7: in the first try
+# of run r24 g_select's gate and buffer were legalised a row apart there,
+# and the trunk's own global route overflowed by one on M7 (GRT-0116).
+set first_row [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+set row_base [lindex [$first_row getOrigin] 1]
+set row_regions {}
+foreach region $regions {
+  lassign $region gate icg x y
+  set y [expr {$row_base + (($y - $row_base) / $row_height) * $row_height}]
+  lappend row_regions [list $gate $icg $x $y]
+}
+set regions $row_regions
+
 # TRUNK
 # The trunk runs south from the clk_core pin down the middle of the channel
 # west of the third staging bank (6 um of channel, then the 2 um halo), which
@@ -81,6 +97,7 @@ set clock_trunk_insts [list $root]
 # branch, whose buffer stands in for the gate's delay.
 set tree_nets {}
 set taps {}
+set tap_pairs {}
 set tile [expr {([$core xMax] - [$core xMin]) / 3}]
 foreach region $regions {
   lassign $region gate icg x y
@@ -201,6 +218,7 @@ foreach region $regions {
 
   lappend clock_trunk_nets clk_tap_$name [$gated_net getName]
   lappend clock_trunk_insts $branch $icg $free
+  lappend tap_pairs [list $icg $free]
   lappend tree_nets clk_free_$name
   lappend taps [list $x $y $free_net]
 }
@@ -236,6 +254,27 @@ global_connect
 # The trunk, the gates and the ungated buffers are then fixed, so that the
 # tree builder and later repairs build around them.
 detailed_placement
+
+# An ungated buffer that legalisation put in another row than its gate goes
+# back beside the gate, and the rest is legalised around the pair.
+set realigned 0
+foreach pair $tap_pairs {
+  lassign $pair icg free
+  lassign [$icg getLocation] icg_x icg_y
+  if {[lindex [$free getLocation] 1] == $icg_y} {
+    continue
+  }
+  set free_width [[$free getMaster] getWidth]
+  $free setOrient [$icg getOrient]
+  $free setLocation [expr {$icg_x - $free_width}] $icg_y
+  $icg setPlacementStatus FIRM
+  $free setPlacementStatus FIRM
+  puts "Tap: [$free getName] moved into the row of [$icg getName]"
+  incr realigned
+}
+if {$realigned > 0} {
+  detailed_placement
+}
 foreach inst $clock_trunk_insts {
   $inst setPlacementStatus FIRM
 }
