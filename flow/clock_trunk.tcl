@@ -256,20 +256,58 @@ global_connect
 detailed_placement
 
 # An ungated buffer that legalisation put in another row than its gate goes
-# back beside the gate, and the rest is legalised around the pair.
+# back beside the gate, west of it or else east, where no fixed cell (a tap,
+# an end cap or a macro) stands, and the rest is legalised around the pair.
+# In the second try of r24 g_stage's gate stood first in its row segment,
+# and a buffer put west of it overlapped the segment's end cap (DPL-0033).
+proc tap_slot_free {fixed_boxes x1 y1 x2 y2} {
+  foreach box $fixed_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set realigned 0
 foreach pair $tap_pairs {
   lassign $pair icg free
-  lassign [$icg getLocation] icg_x icg_y
+  set icg_box [$icg getBBox]
+  set icg_y [$icg_box yMin]
   if {[lindex [$free getLocation] 1] == $icg_y} {
     continue
   }
   set free_width [[$free getMaster] getWidth]
+  set free_height [[$free getMaster] getHeight]
+  set west [expr {[$icg_box xMin] - $free_width}]
+  set east [$icg_box xMax]
+  set slot ""
+  foreach x [list $west $east] {
+    if {$x >= [$core xMin] && $x + $free_width <= [$core xMax]
+        && [tap_slot_free $fixed_boxes $x $icg_y [expr {$x + $free_width}] [expr {$icg_y + $free_height}]]} {
+      set slot $x
+      break
+    }
+  }
+  if {$slot eq ""} {
+    puts "Tap: [$free getName] stays a row away from [$icg getName], both sides of the gate are taken"
+    continue
+  }
   $free setOrient [$icg getOrient]
-  $free setLocation [expr {$icg_x - $free_width}] $icg_y
+  $free setLocation $slot $icg_y
   $icg setPlacementStatus FIRM
   $free setPlacementStatus FIRM
-  puts "Tap: [$free getName] moved into the row of [$icg getName]"
+  lappend fixed_boxes [list [$icg_box xMin] $icg_y [$icg_box xMax] [$icg_box yMax]] \
+    [list $slot $icg_y [expr {$slot + $free_width}] [expr {$icg_y + $free_height}]]
+  puts "Tap: [$free getName] moved into the row of [$icg getName], [expr {$slot == $west ? {west} : {east}}] of it"
   incr realigned
 }
 if {$realigned > 0} {
