@@ -52,18 +52,54 @@ foreach gate {g_lane0 g_lane1 g_lane2 g_stage g_fill g_select g_config} {
   lappend regions [list $gate $icg $x $y]
 }
 
-# A tap's cells are put on the bottom of a row, so that legalisation keeps
-# the gate and its ungated buffer in one row. The trunk has only M6 across
-# and M7 along, and a tap inside an M7 corridor has no M7: in the first try
-# of run r24 g_select's gate and buffer were legalised a row apart there,
-# and the trunk's own global route overflowed by one on M7 (GRT-0116).
+# A tap's cells are put on the bottom of a row clear of the M6 straps by a
+# global-route cell each way. The trunk has only M6 across and M7 along, and
+# inside an M7 corridor there is no M7 to step to another row: in the first
+# tries of run r24 g_select's tap lay under the VDD and VSS straps at 62.0 to
+# 62.6 um in the corridor from 62.7 to 78.3 um, and the trunk's own global
+# route overflowed by one on M7 there (GRT-0116).
 set first_row [lindex [$block getRows] 0]
 set row_height [[$first_row getSite] getHeight]
 set row_base [lindex [$first_row getOrigin] 1]
+set strap_margin [expr {round(0.6 * $dbu)}]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6"} {
+        lappend straps [list [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+}
+proc tap_row_clear {straps y top margin} {
+  foreach strap $straps {
+    lassign $strap low high
+    if {$y - $margin < $high && $top + $margin > $low} {
+      return 0
+    }
+  }
+  return 1
+}
+proc tap_row {straps row_base row_height margin y} {
+  set row [expr {($y - $row_base) / $row_height}]
+  for {set step 0} {$step < 40} {incr step} {
+    foreach candidate [list [expr {$row + $step}] [expr {$row - $step}]] {
+      set low [expr {$row_base + $candidate * $row_height}]
+      if {[tap_row_clear $straps $low [expr {$low + $row_height}] $margin]} {
+        return $low
+      }
+    }
+  }
+  return [expr {$row_base + $row * $row_height}]
+}
 set row_regions {}
 foreach region $regions {
   lassign $region gate icg x y
-  set y [expr {$row_base + (($y - $row_base) / $row_height) * $row_height}]
+  set y [tap_row $straps $row_base $row_height $strap_margin $y]
   lappend row_regions [list $gate $icg $x $y]
 }
 set regions $row_regions
@@ -177,6 +213,7 @@ foreach region $regions {
     lassign [dict get $centres $key] centre_x centre_y
     set feed $gated_net
     if {abs($centre_x - $x) + abs($centre_y - $y) > 150 * $dbu} {
+      set centre_y [tap_row $straps $row_base $row_height $strap_margin $centre_y]
       set clone_branch [odb::dbInst_create $block $trunk_cell clk_branch_${name}_$part]
       $clone_branch setLocation $trunk_x $centre_y
       [$clone_branch findITerm A] connect $trunk_net
