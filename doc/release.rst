@@ -385,8 +385,25 @@ resizes the leaf, lets it move in legalisation and routes its two nets
 again. On r21's databases (run r22, same record) that route stopped with
 DRT-1231 on a pin of a net it had not touched, and no GDS followed.
 
+Clean build of the repaired RTL (r24)
+-------------------------------------
+
+Run r24 (record runs/r24_clean_build.rst) is the new layout for the RTL
+repairs of 1d8d2cc and 9980adf and the macro check derate. Its stages from
+the tree on ran at ae7310d, after four restarts for the trunk's own global
+route, where a tap lay under the M6 straps inside an M7 corridor. It routed
+with no marker and met the window as routed (273.9 to 330.9 ps, skew 57.0
+ps), but the ECO stage's report pass reads setup -12.4 ps, 13 pins over the
+slew limit and 95.8 ps of clock slew at TT on the leaves of
+``clk_lane1_part4`` and ``clk_select_part0``. Its mend pass, GDS and signoff
+run did not complete. It is not a release.
+
 Open before 1.1
 ---------------
+
+* r24 is not signed off, and its ECO stage reads three misses: setup
+  -12.4 ps, slew on 13 pins, clock slew at TT 95.8 ps on four tree buffers
+  that no stronger drive mends (signoff/pending).
 
 * Clock slew at TT: 62.8 ps on five pins of one leaf net in r21, against
   60 ps. The ECO stage's mend for it (2042bcb) sized the leaf on r21's

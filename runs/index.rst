@@ -37,6 +37,7 @@ r20   3b7d65e-   global route   +17.5 ps GR  0            +9.7 ps  0          --
 r21   3b2cfa4    GDS (clean)    +7.4 ps      0            +6.5 ps  0          0     12,633       84,175
 r22   2042bcb+   ECO (stopped)  +7.4 ps      --           +6.5 ps  --         --    --           84,175
 r23   1bd0bc8+   global route   +20.1 ps GR  0            +20.0 ps 0          --    --           --
+r24   ae7310d    ECO (open)     -12.4 ps     --           +3.6 ps  0          0     --           84,247
 ===== ========== ============== ============ ============ ======== ========== ===== ============ ========
 
 * r00: a snapshot of uncommitted RTL while the lanes were still being written.
@@ -187,3 +188,12 @@ r23   1bd0bc8+   global route   +20.1 ps GR  0            +20.0 ps 0          --
   pad on the trunk tap of an ungated branch with one register. With that
   pad after the branch's buffer (commit 6f1abfc) it reached global route
   with no overflow, clk_core setup +20.1 ps and hold +20.0 ps.
+
+* r24: ``make signoff NUM_CORES=12`` in a clean clone, synthesis to
+  placement at ba27fc0 (RTL of 9980adf), the tree onward at ae7310d after
+  four restarts for the trunk's own global route (record r24_clean_build):
+  no overflow, trunk 97.9% on M6 and M7 at global route, detailed route 0
+  markers in 42 min, window met as routed (273.9 to 330.9 ps). The ECO
+  stage's report pass reads setup -12.4 ps, hold +3.6 ps, 13 slew pins and
+  95.8 ps of clock slew at TT; WNS and hold are the stage's. No GDS, no
+  signoff run.

@@ -22,41 +22,53 @@ every run in runs/index.rst.
 The release is 1.0, commit 7ff7b86: its clean build r13 ended **SIGNOFF
 PASS** in modes `func` and `shift` with every own check passing, and
 `signoff run --release` passed; its figures are run r12's layout (equal to
-r13's), s12 the signoff run on it. Main holds the clk_core trunk on M6 and
-M7 with a tree that meets its window by itself, and each output's buffer at
-its pin. Its clean build r21 at commit 3b2cfa4 (`make signoff
-NUM_CORES=12` in a fresh clone, 3 h 14 min) passed every own check,
-views-check included, but ended **SIGNOFF FAIL**: the clock slew at the
-typical corner is 62.8 ps on five pins of one leaf net, against 60 ps. It
-is not released (doc/release.rst, Toward release 1.1). The main column
-holds r21's figures.
+r13's), s12 the signoff run on it.
 
-| target | required | release 1.0 (r12 and s12, 7ff7b86) | main (r21, 3b2cfa4) |
+Main carries the RTL repairs of commits 1d8d2cc and 9980adf (A-MPDU
+delimiter layout, N_DBPS rounded once over the streams, AC Preference Level
+in User Info bit 45, the configuration kept across a ring reset alone, at
+most 256 payload beats per ACI outstanding across drops and resets, FIFOs of
+any depth, peers' reset synchronisers fed from a flop) and the SRAM macros'
+10% derate on their setup and hold checks (c25091b). Its layout is run r24,
+`make signoff NUM_CORES=12` from a clean clone, whose stages from the tree
+on ran at commit ae7310d (runs/r24_clean_build.rst). It is routed with no
+marker, but it is **not signed off**: its ECO stage, GDS and signoff run
+had not completed when these figures were taken, and the ECO stage's report
+pass already
+shows two misses, setup and the clock slew at the typical corner. The main
+column holds r24's figures from that report pass on the extracted routed
+database (flow/eco.tcl), not signoff's. r21 (3b2cfa4), the last clean build
+with a signoff run, failed only the clock slew at TT (62.8 ps).
+
+Slacks that start or end at an SRAM macro pin rest on the macros'
+typical-only views and are estimates.
+
+| target | required | release 1.0 (r12 and s12, 7ff7b86) | main (r24, ae7310d, routed, ECO report pass) |
 |---|---|---|---|
-| clk_core setup at SS | 1.0 GHz, slack >= 0 | met in both modes, extracted (+18.5 ps) | met (+7.4 ps) |
-| clk_fab / clk_phy / clk_ring setup at SS | 800 / 320 / 100 MHz | met | met |
-| hold at SS and FF | slack >= 0 | met in both modes (+9.1 ps at SS, +9.3 ps at FF) | met (+19.2 ps at SS, +6.5 ps at FF) |
-| slew | Liberty and SDC limits | met at every corner (worst 291.0 ps at SS, against 320 ps) | met (worst 299.2 ps at SS) |
-| word rate to the PHY | 1 word per clk_phy cycle | 1.0 (bench) | 1.0 |
-| TXVECTOR after end of trigger | at most 2,000 core cycles | 131 (bench) | 131 |
+| clk_core setup at SS | 1.0 GHz, slack >= 0 | met in both modes, extracted (+18.5 ps) | **fails**: -12.4 ps as routed (u_lane0.u_build.body_left_q); -27.7 ps at global route |
+| clk_fab / clk_phy / clk_ring setup at SS | 800 / 320 / 100 MHz | met | not judged (no signoff run) |
+| hold at SS and FF | slack >= 0 | met in both modes (+9.1 ps at SS, +9.3 ps at FF) | +3.6 ps as routed |
+| slew | Liberty and SDC limits | met at every corner (worst 291.0 ps at SS, against 320 ps) | **fails** as routed: 13 pins over 320 ps (worst 343.6 ps); the ECO stage's swaps left 10, then it split net9877 |
+| word rate to the PHY | 1 word per clk_phy cycle | 1.0 (bench) | 1.0 (bench) |
+| TXVECTOR after end of trigger | at most 2,000 core cycles | 131 (bench) | 131 (bench) |
 | first word after grant | at most 8 core cycles | assertion in the lane, never fired | the same |
-| placed cells | about 50,000 | 84,175 synthesised standard cells (13,084 flops); 12,631 um2 of cell area | the same netlist; 12,633 um2 |
+| placed cells | about 50,000 | 84,175 synthesised standard cells (13,084 flops); 12,631 um2 of cell area | 84,247 synthesised standard cells |
 | core outline | 3:2 at 53% | 227.772 x 152.010 um, 52.82%, frozen (r11) | the same |
-| M7 corridors | at least a third of the width, no block metal | 34.1%, no block shape and no routed shape on M7 in them | the same |
-| clk_core trunk on M6 and M7 | the plan's layers | 14.0% of the wire under the trunk rule; the trunk itself on M5 | 98.0% of the trunk's 612.8 um (`make trunk-wire`) |
-| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | 279.8 to 329.9 ps, skew 50.1 ps, after the ECO stage's window mend | 277.7 to 343.2 ps, skew 65.6 ps, as routed, no mend |
-| clk_core flops behind regional gates | at least 85% | 96.9% (9,779 of 10,091) | the same |
-| gate enable setup and hold, SS and FF | met, no exceptions | 32 of 32, least 178.8 ps | 32 of 32, least 180.5 ps |
-| SLVT share | at most 25% | 1.50% (1,373 of 91,597) | 1.25% (1,145 of 91,598) |
-| clock slew at TT | 60 ps | 55.6 ps | **fails**: 62.8 ps on 5 of 13,084 pins, one leaf net |
+| M7 corridors | at least a third of the width, no block metal | 34.1%, no block shape and no routed shape on M7 in them | 34.1%, no block shape (CI); routed shapes not judged |
+| clk_core trunk on M6 and M7 | the plan's layers | 14.0% of the wire under the trunk rule; the trunk itself on M5 | 97.9% of the trunk's 719.4 um at global route |
+| clk_core insertion and skew | 350 ps and 80 ps, every sink 270 to 350 ps | 279.8 to 329.9 ps, skew 50.1 ps, after the ECO stage's window mend | 273.9 to 330.9 ps, skew 57.0 ps, as routed |
+| clk_core flops behind regional gates | at least 85% | 96.9% (9,779 of 10,091) | not judged |
+| gate enable setup and hold, SS and FF | met, no exceptions | 32 of 32, least 178.8 ps | not judged |
+| SLVT share | at most 25% | 1.50% (1,373 of 91,597) | not judged |
+| clock slew at TT | 60 ps | 55.6 ps | **fails**: 95.8 ps, 69 pins over 59 ps on four buffers of clk_lane1_part4 and clk_select_part0 (flow/eco_clock_slew.tcl) |
 | global route overflow | none | none (r11) | none |
-| detailed route | no marker | 0 after seven passes, and 0 after the ECO stage's route of 8 nets | 0 after seven passes (1 h 20 min); the ECO stage swapped two cells and routed nothing |
-| static IR drop | within 3% per rail | 2.05% at 62.8 mW (workload, TT) | 2.05% at 62.8 mW |
-| DRC and LVS of the GDS | clean | no judged marker in the 77 windows the deck drew; LVS 7 of 7 (metal traced to the cells' pins, no device extraction on this kit) | the same |
-| RTL against netlist | every output and register | `rtl` passes | passes (84 of 40,854 points rest on random cycles) |
-| coverage | 90% lines and branches | 97.6% and 95.3% | the same |
-| mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 80.0% (16 of 20) | the same |
-| hand-off views | read back; models at most 10 ps optimistic against flat timing (the project's own limit) | views-check 29 of 29 (largest optimism 9.7 ps) | 29 of 29 (largest optimism 1.0 ps) |
+| detailed route | no marker | 0 after seven passes, and 0 after the ECO stage's route of 8 nets | 0 after seven passes (42 min) |
+| static IR drop | within 3% per rail | 2.05% at 62.8 mW (workload, TT) | not judged |
+| DRC and LVS of the GDS | clean | no judged marker in the 77 windows the deck drew; LVS 7 of 7 (metal traced to the cells' pins, no device extraction on this kit) | no GDS |
+| RTL against netlist | every output and register | `rtl` passes | not judged |
+| coverage | 90% lines and branches | 97.6% and 95.3% | 97.7% and 95.5% (`make function` at 7278b01's RTL and cases) |
+| mutants | 85% (all), 70% (control) | 86.7% (26 of 30) and 80.0% (16 of 20) | 86.7% (26 of 30) and 80.0% (16 of 20), the draw of 9980adf |
+| hand-off views | read back; models at most 10 ps optimistic against flat timing (the project's own limit) | views-check 29 of 29 (largest optimism 9.7 ps) | not made |
 
 ## What is closed and what is open
 
@@ -69,28 +81,35 @@ the clock window, four-state reset, scan shift and capture, the hand-off
 views and their read-back, the analyses (doc/analyses.rst), lockstep on r12's
 netlists, and `make signoff` from a clean checkout with SIGNOFF PASS.
 
-Closed on main (r21, 3b2cfa4): the trunk on M6 and M7 (98.0%, at least 90%
-judged by `make trunk-wire`), the clock window met by the tree as routed,
-before any mend, and the hand-off models within 1.0 ps of flat timing with
-every output's buffer at its pin.
+Closed on main: the trunk on M6 and M7 with the clock window met by the
+tree (r21, r24), each output's buffer at its pin (r21), and the RTL and
+constraint repairs above, each with a bench run that fails on the RTL
+before it and passes now (doc/verification.rst, Own bench runs; the crossing
+check for the reset synchronisers), in CI. The interface note states the
+repaired rules, and also the hq_upd_ spacing, the idle time, a PSDU received
+across rst_core_n, the LDPC Extra Symbol Segment bit, unnamed TXVECTOR bits,
+a waiting RESTART and how reset cycles are counted.
 
 Open:
 
-* Clock slew at TT on r21: 62.8 ps on five pins of
-  `clknet_leaf_1_clk_lane1_part1` (limit 60 ps), so r21 is SIGNOFF FAIL.
-  The ECO stage now times clock slew at TT in a session of its own and
-  mends it with a stronger leaf buffer (flow/eco_clock_slew.tcl, commit
-  2042bcb; BUFx12f reads 58.3 ps on r21's wires). On r21's databases (run
-  r22) the stage's route then stopped three times with DRT-1231 on an
-  untouched scan-enable pin; the retry on main, which is to take that
-  pin's net out and route again, did not act (it reads the pin from a log
-  not yet written). Open.
-* Margins on r21: setup +7.4 ps, hold +6.5 ps at FF.
-* The ECO stage's default route passes over every tile: on r18 it held 6
-  markers on five clock nets; the held route (`ECO_HOLD=1`, r14) failed
-  signoff's corner spacing with held neighbours.
-* Size: 84,175 synthesised standard cells against about 50,000.
-* Four surviving mutants (doc/verification.rst).
+* r24 is not signed off. Its ECO stage, GDS, signoff run and own checks
+  had not completed when these figures were taken; the figures above are
+  the ECO stage's report pass. The next clean build starts from main.
+* Setup on r24: -12.4 ps as routed, from `u_reset.u_phy_gone.q` through the
+  lane's abort decode to `u_lane0.u_build.body_left_q` (-27.7 ps at global
+  route, where r23 on part of the repairs had +20.1 ps). The ECO stage's
+  repair_timing had it at -1.3 ps when these figures were taken.
+* Clock slew at TT on r24: 95.8 ps on the leaves of `clk_lane1_part4`
+  (lane 1's byte aligner) and `clk_select_part0`, where no stronger buffer
+  reaches 59 ps. The tree needs smaller leaves there; r21 missed by 2.8 ps
+  on one leaf.
+* Slew on r24: 13 pins over 320 ps as routed.
+* The analyses (doc/analyses.rst) and pictures are r21's, not r24's.
+* The ECO stage's DRT-1231 retry (commit 6f1abfc) reads the router's output
+  from a string; it has not yet met a DRT-1231 stop.
+* Size: 84,247 synthesised standard cells against about 50,000.
+* Four surviving mutants of the all draw, argued equivalent
+  (doc/verification.rst).
 
 ## Using it
 
@@ -101,7 +120,7 @@ models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, flow through global placement, early sign-off, four-state simulation, floorplan check, the 16-bit index wrap and held-TXVECTOR reset runs and the reject cases |
+| `make ci` | the test command: bench, coverage and mutants, flow through global placement, early sign-off, four-state simulation, floorplan check, the own bench runs and the reject cases |
 | `make signoff` | from a clean checkout: synthesis to GDS, then side by side the whole `signoff run` in both modes and the hand-off views followed by the project's own checks on the routed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | bench, coverage and mutants |
@@ -117,7 +136,7 @@ models.
 | `make scan-shift` | a pattern through every scan chain of a netlist written from a database (`SCAN_ODB=`) |
 | `make scan-capture` | load, one capture edge per clock and unload on the routed netlist, each bit against the netlist's own next state |
 | `make lockstep` | the RTL and the synthesised and routed netlists side by side over the bench cases, every output compared every cycle |
-| `make bench-wrap bench-txvector-reset` | the bench runs outside the sign-off bench: the 16-bit index wrap, and a TXVECTOR held through a clk_core reset |
+| `make bench-wrap bench-txvector-reset bench-fields bench-posted bench-fifo-depth` | the bench runs outside the sign-off bench, which takes at most twelve: the 16-bit index wrap, a TXVECTOR held through a clk_core reset, delimiter lengths and trigger fields, outstanding beats across resets and posted descriptors across a ring reset, and the block at FIFO depths 24 and 12 (`tb/run_bench.sh --depth`) |
 | `make worst-paths` | the twenty worst setup (slow corner) and hold (fast corner) endpoints per clock on the routed database, one corner a session |
 | `make picture-trunk` | the routed clk_core trunk by layer (doc/trunk_routed.png) |
 | `make output-buffers` | each output's driving cell and its distance from the pin, and the views' setup optimism per output beside it (after `make views-check`) |
