@@ -26,7 +26,7 @@ What ran
     07:04 to 07:19   global route: no overflow; the trunk 97.9% of 719.4 um on M6 and M7
     07:19 to 08:01   detailed route: 25,570, 2,919, 1,720, 37, 7, 7, 0 markers (42 min, 33.1 GB)
     08:01 to 08:05   fill; ECO stage, report pass
-    08:05 on         ECO stage, mend pass (not complete when this record was written)
+    08:05 to 08:49   ECO stage, mend pass: stopped by hand, its repair_timing at -1.3 ps
 
 The clone was fast-forwarded in place during placement (to ae53cce, the
 workload case) and at each restart. Between ba27fc0 and
@@ -114,7 +114,7 @@ buffers more load than any drive carries under 60 ps, so the mend by a
 stronger buffer cannot reach them, and the tree itself needs smaller leaves
 there. Thirteen pins exceed the 320 ps Liberty slew limit. The mend pass's
 repair_timing stood at -1.3 ps (``u_lane2.u_build.delim_q[17]``) for more
-than 30 minutes without a new line when this record was written.
+than 30 minutes without a new line, and the run was stopped there.
 
 Not run
 -------
